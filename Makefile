@@ -1,0 +1,38 @@
+# Brambling-ENC build. Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+.PHONY: all vectors model-test bench bench-tile bench-lane mutants ci signoff clean
+
+all: bench
+
+# reference model and vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-test:
+	$(PYTHON) model/test_enc_model.py
+
+# testbenches through sign-off's function group
+bench: bench-tile bench-lane
+
+bench-tile:
+	$(SIGNOFF) run signoff/enc_tile.toml --only lock,design,bench --out build/signoff/bench_enc_tile
+
+bench-lane:
+	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench --out build/signoff/bench_enc_lane
+
+mutants:
+	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_tile
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_lane
+
+-include flow/enc_tile.mk
+-include flow/enc_lane.mk
+
+ci: model-test bench mutants tile-ci lane-ci
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,418 @@
+Brambling-ENC lane specification
+================================
+
+Brambling-ENC is the echo and near-end crosstalk (NEXT) canceller of one lane of a
+quad-port 10GBASE-T PHY. It subtracts from the received sample stream an estimate of
+the echo of the lane's own transmit pair and of the NEXT of the other three pairs.
+The estimate is the sum of four adaptive transposed FIR filters built from 16
+identical tiles. The tile is hardened once as ``enc_tile`` and placed 16 times in
+the top level ``enc_lane``. The kit is ASAP7 and the core clock runs at 1.0625 GHz
+(941 ps) at the slow corner.
+
+The ports and registers are specified in the interface document (``interface.rst``).
+This document gives the function, the number formats, the pipeline with every
+register stage, the resets, and the floorplan, clock, scan and power plans.
+
+Function
+--------
+
+Each tile holds ``TAPS`` taps (40 in this implementation, 32 to 48 accepted). A
+filter is a run of consecutive tiles, the first of which has its FIRST bit set. A
+filter of ``m`` tiles starting at tile ``f`` has ``m * TAPS`` taps. Tap ``j`` of
+tile ``f + q`` is filter tap ``k = q * TAPS + j``. Filter tap ``k`` multiplies the
+symbol that is ``k`` valid symbols older than the newest one.
+
+The reset map (the default map) is:
+
+========  ======  ======  =====
+filter    tiles   taps    pair
+========  ======  ======  =====
+echo      0 to 6  280     0
+NEXT 1    7 to 9  120     1
+NEXT 2    10-12   120     2
+NEXT 3    13-15   120     3
+========  ======  ======  =====
+
+The cancelled sample is the received sample minus the sum of all filter outputs,
+rounded half up and saturated to 12 bits. Coefficients adapt by sign-error LMS on
+each valid error. Throughput is one symbol per pair per cycle. The FIR advances
+only on valid symbols.
+
+Number formats
+--------------
+
+==============================  ======  ==========================================
+quantity                        bits    format
+==============================  ======  ==========================================
+symbol code ``k`` (per pair)    4       unsigned, level ``L = 2k - 15`` (odd, -15 to +15)
+level ``L``                     5       two's complement
+coefficient ``c``               18      two's complement, saturating
+multiplier operand              12      ``c[17:6]``, two's complement
+product                         16      ``c[17:6] * L``, exact
+partial sum, filter sum ``S``   26      two's complement, 6 fractional bits
+received sample ``x``           12      two's complement, integer
+cancelled sample ``y``          12      two's complement, integer
+==============================  ======  ==========================================
+
+The partial and filter sums are in units of 1/64 of a received-sample LSB. The
+cancelled sample is::
+
+    y = sat12( floor( (64 * x - S + 32) / 64 ) )
+
+where ``sat12`` clamps to -2048 to +2047. Adding 32 before the floor rounds a half
+up. The sum of all 16 tiles of 48 taps at full scale is 2048 x 15 x 768 =
+23,592,960, below 2^25, so the 26-bit sums never wrap. The difference
+``64 * x - S + 32`` needs 27 bits.
+
+The update of a coefficient is::
+
+    c = sat18( c + s * L_h * 2^STEP )
+
+where ``s`` is +1 when the error sign bit is 0 and -1 when it is 1, ``L_h`` is the
+level of the tap's delayed symbol and ``STEP`` is 0 to 13. ``sat18`` clamps to
+-131072 to +131071. The largest term, 15 x 2^13 = 122,880, fits in 18 bits.
+
+Timing conventions
+------------------
+
+Edge ``n`` is a rising edge of ``clk_core``. A register "loaded at edge ``n``" holds
+its new value from edge ``n`` to edge ``n + 1``, which is cycle ``n``. An input port
+sampled at edge ``n`` is stage 0. A latency is the number of edges from the edge
+that samples an input to the edge that registers the result.
+
+Tile
+----
+
+Tile registers
+~~~~~~~~~~~~~~
+
+Every input of the tile is registered once at stage 2 (tile input registers). The
+configuration inputs are registered there every cycle. The stage 2 registers are:
+
+=================  =======================================================  =======
+register           next value at each edge                                  reset
+=================  =======================================================  =======
+``rst2``           ``!rst_n``                                               n/a
+``en2``            ``cfg_enable & rst_n``                                   n/a
+``clr2``           ``!rst_n | (cfg_enable & !en2)``                         n/a
+``pair2``          ``cfg_pair``; also ``first2``, ``last2``, ``step2``,      n/a
+                   ``freeze2`` from their inputs
+``symv2``          ``sym_in_valid & cfg_enable & rst_n``                    n/a
+``sym2``           ``sym_in`` when ``sym_in_valid & cfg_enable``, else held  none
+``dsymv2``         ``dsym_in_valid & cfg_enable & rst_n``                   n/a
+``dsym2``          ``dsym_in`` when ``dsym_in_valid & cfg_enable``, else     none
+                   held
+``errv2``          ``err_in_valid & cfg_enable & rst_n``                    n/a
+``errs2``          ``err_in_sign`` when ``err_in_valid & cfg_enable``        none
+``csel2``          ``coef_sel & rst_n``                                     n/a
+``cwr2``, ``ctap2``, ``cwdata2``  inputs when ``coef_sel``, else held        none
+=================  =======================================================  =======
+
+``clr2`` is high in the first cycle of reset and in the cycle after ``cfg_enable``
+rises. Registers marked "none" are read only under a valid that is reset, so they
+need no reset.
+
+The stage 3 registers are copied once per group of eight taps (``TAPS / 8`` groups,
+group ``g`` holds taps ``8g`` to ``8g + 7``). Each copy sits at its group and
+drives that group's clock gates:
+
+===========  =========================================================  ==========
+register     next value at each edge                                    clock gate
+===========  =========================================================  ==========
+``pe3``      ``symv2 | clr2``                                           none
+``clr3``     ``clr2``                                                   none
+``lvl3``     level of code ``sym2[4*pair2+3 : 4*pair2]`` when ``symv2``,   ``symv2``
+             else held
+``ce3``      ``ue | we | rst2``, with ``ue = errv2 & !freeze2`` and        none
+             ``we = csel2 & cwr2 & (ctap2 in group g)``
+``ue3``      ``ue``                                                     none
+``we3``      ``we``                                                     none
+``crst3``    ``rst2``                                                   none
+``sgn3``     ``errs2``                                                  none
+===========  =========================================================  ==========
+
+One copy per tile of ``wtap3 = ctap2`` and ``wdata3 = cwdata2`` is loaded when
+``csel2``. The read register ``rdata3`` is loaded with ``c[ctap2]`` (the
+coefficient's value in that cycle) when ``csel2 & !cwr2``, and drives
+``coef_rdata``. It resets to zero on ``rst2``.
+
+Partial sums
+~~~~~~~~~~~~
+
+Tap ``j`` holds the partial sum register ``p[j]``. At each edge, in every group
+whose ``pe3`` is high::
+
+    p[j] = 0                                     if clr3
+    p[j] = p[j+1] + c[j][17:6] * lvl3            otherwise
+
+``p[TAPS]`` is ``psum_in``, or zero when ``last2`` is high. ``p[0]`` drives
+``psum_out``. When ``pe3`` is low the partial sums hold. The coefficient in the
+product is the register's value in the cycle before the edge.
+
+History
+~~~~~~~
+
+The history holds ``TAPS`` entries ``h[0]`` to ``h[TAPS-1]`` of 5 bits, a present
+bit and a symbol code. At each edge::
+
+    h[*] = absent                                 if clr2
+    h[0] = first2 ? {1, dsym2 code of pair2} : hist_in,
+    h[j] = h[j-1]                                 else if dsymv2
+    hold                                          otherwise
+
+``h[TAPS-1]`` drives ``hist_out`` (bit 4 is the present bit, bits 3 to 0 the code).
+The history is a stage 3 register of the delayed-symbol path. Its clock gate enable
+``dsymv2 | clr2`` is formed from stage 2 registers and registered beside the gate.
+
+Coefficient update
+~~~~~~~~~~~~~~~~~~
+
+At each edge, in every group whose ``ce3`` is high, tap ``j`` of the group does::
+
+    c[j] = 0                                      if crst3
+    c[j] = wdata3                                 else if we3 and wtap3 == j
+    c[j] = sat18(c[j] + s * L(h[j]) * 2^step2)    else if ue3 and h[j] is present
+    hold                                          otherwise
+
+where ``s`` follows ``sgn3``. The history entry and ``step2`` are those in the
+cycle before the edge. A coefficient write from the register file therefore
+replaces the LMS update of its own tap in that cycle, and every other tap updates
+as usual. An absent history entry gives no update, so taps whose history has not
+filled since a reset or an enable keep their coefficients.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+While ``en2`` is low the tile holds every register except the coefficient access
+registers: its partial sums, operands, history and coefficients do not change, so
+no multiplier input toggles. Coefficient reads and writes work in a disabled tile,
+so software can preload coefficients and then enable the tile. In the cycle after
+``cfg_enable`` rises (``clr2`` high), the partial sums are cleared and every
+history entry is marked absent. Coefficients are kept. A symbol or delayed symbol
+that arrives in that cycle is not taken.
+
+Tile latencies
+~~~~~~~~~~~~~~
+
+Counted from the tile's input edge (stage 2): operand at +1, partial sum at +2.
+Error: update enable at +1, coefficient at +2. Coefficient access: ``coef_rdata``
+at +1, write at +2. Delayed symbol: history at +1.
+
+Top level
+---------
+
+Pipelines
+~~~~~~~~~
+
+==========  ===========================  ===========================  ==========================
+stage       symbol path                  error path                   delayed-symbol path
+==========  ===========================  ===========================  ==========================
+0           port register (west)         port register (east)         port register (shared)
+0 + D       (none)                       (none)                       loop-delay line, ``D`` cycles
+1           spine register, per half     spine register, per half     spine register, per half
+2           tile input register          tile input register          tile input register
+3           tile operand register        tile update-enable register  tile history
+4           tile partial sum             coefficient updated
+5           filter sum, per half
+6           filter sum, final add
+7           subtract, round, saturate,
+            output register (east)
+==========  ===========================  ===========================  ==========================
+
+``D`` is LOOP_DELAY. Half 0 is tiles 0 to 7 (south row) and half 1 tiles 8 to 15
+(north row). The port registers take a valid only while the core is out of reset
+(see Resets). Data registers load only with their valid.
+
+Loop-delay line
+~~~~~~~~~~~~~~~
+
+The line is written at every edge with the symbol port register and its valid. The
+delayed-symbol spine register is loaded at edge ``n`` with the port register's
+content of cycle ``n - 1 - D``. With ``D = 0`` it takes the port register directly.
+The line holds 64 entries, so ``D`` reaches 63. The valid bits of the line are
+reset by the core reset. A change of LOOP_DELAY takes effect at the next edge, and
+the delayed stream then skips or repeats entries.
+
+The history of a filter's first tile therefore receives, at edge ``n + D``, the
+symbol that the operand registers received at edge ``n``. An error that reaches
+the update-enable register at edge ``u`` pairs with the symbols that formed an
+output at edge ``u - D``. LOOP_DELAY must be set to the loop length in cycles
+counted from the operand register to the update-enable register::
+
+    LOOP_DELAY = 4 + D_ext + 3 = D_ext + 7
+
+where ``D_ext`` is the number of edges from the edge that registers
+``out_sample`` to the edge that samples the matching ``err_sign``. The pairing
+holds for any valid pattern, because the delay is counted in cycles.
+
+Configuration distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps an image of the configuration registers (ENABLE, FIRST, PAIR,
+STEP, LOOP_DELAY, FREEZE), loaded in one cycle by an apply. From the image it
+drives each tile's configuration inputs combinationally::
+
+    eff(i)        = ENABLE(i) & (FIRST(i) | eff(i-1)),   eff(-1) = 0
+    cfg_enable(i) = eff(i)
+    cfg_last(i)   = FIRST(i+1) | !eff(i+1) | (i == 15)
+    cfg_first(i)  = FIRST(i),  cfg_pair(i) = PAIR(i)
+    cfg_step      = one-hot STEP (bit STEP set),  cfg_freeze = FREEZE
+
+A disabled tile also stops every tile above it in its filter. Tile 0 takes zero as
+``hist_in``, and tile ``i`` takes tile ``i-1``'s ``hist_out``. Tile ``i`` takes
+tile ``i+1``'s ``psum_out`` as ``psum_in``; tile 15 takes zero.
+
+Filter sum and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The top carries the symbol valid along stages 1 to 4 (``sv4`` at stage 4). At edge
+``n`` (stage 5), each half registers, in carry-save form, the sum over its tiles
+``i`` with ``eff(i) & FIRST(i)`` in the image of cycle ``n - 1``, of ``psum_out(i)``,
+or zero when ``sv4`` is low. Stage 6 adds the two halves (26 bits, ``S``). The
+received sample and its valid are delayed to stage 6. At stage 7 the output
+register loads ``y`` from ``x`` and ``S`` when the delayed sample valid is high,
+and holds otherwise. ``out_sample_valid`` is the delayed sample valid.
+
+A received sample is paired with the filter sum of the symbols that arrived in
+the same cycle. The four cases of the two input valids are:
+
+=================  ==================  ======================================================
+``tx_sym_valid``   ``rx_sample_valid``  result, 7 cycles later
+=================  ==================  ======================================================
+1                  1                   ``y`` from ``x`` and the filter sum, valid
+0                  1                   ``y`` from ``x`` and a filter sum of zero, valid
+1                  0                   the filters advance, no output, ``out_sample`` holds
+0                  0                   nothing, ``out_sample`` holds
+=================  ==================  ======================================================
+
+Latencies
+~~~~~~~~~
+
+==============================  ======  ======
+path                            edges   limit
+==============================  ======  ======
+symbol in to cancelled sample   7       10
+error in to coefficient         4       7
+==============================  ======  ======
+
+The spare cycles are reserved for a product register in the tap, an extra spine
+stage, or a register of the signed step term, if placed timing needs one.
+
+Clocks
+------
+
+``clk_core`` runs at 941 ps in functional mode. ``pclk`` runs at 8 ns and is
+asynchronous to ``clk_core``. Both run at 10 ns in scan shift. Every crossing is
+described in the interface document.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. ``test_mode`` holds both synchronizer
+outputs inactive.
+
+``rst_core_n`` resets the whole ``clk_core`` domain: the port valid registers, the
+loop-delay line's valid bits, the configuration image (to the reset map), the
+coefficient command logic, and through the reset tree every tile. The core
+reset is registered once in the top (``rtop``) and once per tile (``rtile``),
+which drives the tile's ``rst_n``. The tile then clears its stage 3 registers one
+edge later and its partial sums, histories and coefficients one edge after that.
+The core-ready level is low while ``rtop`` is high.
+
+The port registers accept a valid at the first edge at which ``rtop`` was low in
+the cycle before. With ``rst_core_n`` released more than a setup time before edge
+``n``, the synchronizer output falls after edge ``n + 1``, ``rtop`` falls after
+edge ``n + 2``, and the first valid input is taken at edge ``n + 3``.
+
+``presetn`` resets the ``pclk`` register file to its reset values. It does not
+touch the core, which keeps its configuration image and its coefficients. PREADY
+is low while the ``pclk`` domain is in reset, so a transfer that starts in the
+first cycle after ``presetn`` rises waits and then completes normally.
+
+======================  =====================================================  ===============================
+reset                   minimum assertion                                      reason
+======================  =====================================================  ===============================
+``rst_core_n``          4 ``pclk`` cycles (32 ns), which is 35 ``clk_core``     ``pclk`` must see core-ready low
+                        cycles                                                  so that both requests are cleared
+``presetn``             4 ``pclk`` cycles (32 ns)                              synchronizer, register file and
+                                                                                PREADY
+======================  =====================================================  ===============================
+
+Both clocks must run while a reset is asserted.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1. The tiles stand in two rows of eight, so
+that the partial-sum and history chains snake through them. Row 0 (south) holds
+tiles 0 to 7 from west to east in orientation N. Row 1 (north) holds tiles 8 to 15
+from east to west in orientation S (rotated 180 degrees), so every tile faces the
+middle channel with its north edge. Tiles 7 and 8 meet across the middle channel
+at the east end.
+
+==========================  ====================================================
+region                      contents
+==========================  ====================================================
+tile                        one ``enc_tile`` at 58% starting utilization
+channel between two tiles   routing and repeaters only, at most 12 um
+middle channel              spines, loop-delay line, filter sum, configuration
+                            image, register file, coefficient access, reset tree
+west strip                  symbol and sample port registers, scan ports
+east strip                  error port register, subtract, output register
+==========================  ====================================================
+
+The tile's clock, broadcast, configuration and access pins lie on its north edge
+on M5. The chain pins lie on M4, ``psum_in`` and ``hist_out`` near the north-east
+corner and ``psum_out`` and ``hist_in`` near the north-west corner, so the chains
+of neighbouring tiles in a row face each other across a channel. The kit's tracks
+are offset by a quarter pitch, so a tile rotated 180 degrees keeps its pins on the
+top's tracks only if its width and height are odd multiples of 24 nm (half the M4
+and M5 pitch). They must also be multiples of the site (54 nm) and of the row
+(270 nm).
+
+Clock plan
+----------
+
+``clk_core`` enters at the lower-left corner, runs on M7 up the west strip and on
+M6 along the middle channel to its centre. A balanced tree then reaches eight
+column points, and each feeds the clock pins of its two tiles and the top
+registers of that column. Every ``clk_core`` flip-flop in the lane sees its clock
+at most 595 ps after the port, and all of them lie within 100 ps of each other
+across both levels, at SS. The budget at SS is 200 ps inside the tile and 300 ps
+from the port to the tile pins, which leaves 95 ps for balancing and repair. Clock
+buffers are LVT.
+
+Each tap group has its own clock gates at its centre, and every gate enable comes
+from a register beside the gate, because the gated clock reaches the gate early.
+Every gate enable includes the registered tile reset or clear, so gated registers
+take their reset values. Clock gates and synchronizers are wrapper modules around
+the kit's cells, and every gate has its test enable on ``scan_en``.
+
+Scan plan
+---------
+
+Scan is full scan. Every flip-flop is swapped for an SDFH cell after synthesis,
+which has no asynchronous reset. Each tile has eight chains, stitched by location.
+The top joins chain ``c`` of the 16 tiles in snake order (tile 0 to tile 15) and
+adds its own ``clk_core`` registers at the end, from ``scan_in[c]`` to
+``scan_out[c]``. The ``pclk`` registers form the ninth chain. The reset
+synchronizer flip-flops stay off the chains, and no chain ends on a
+synchronizer's first stage. Shift runs at 100 MHz on both clocks with
+``test_mode`` and ``scan_en`` at 1.
+
+Power plan
+----------
+
+The tile grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are
+on M6. Tiles route signals on M1 to M6. The top routes on M1 to M7, adds M7
+straps over the tiles and an M8 and M9 mesh. The static drop limit of 3% per rail
+is split as 0.5% inside the tile and 2.5% in the top, because the two drops add.
+The top's power sources model the chip's bumps over the lane, each rail's bumps
+at most 50 um apart, each bump as points spread over its pad.
+
+Power is measured at TT from three testbench workloads on the routed netlists:
+full load (``workload``), idle (``idle``) and partial load (``partial``, 8 tiles).
+Idle must be at most 16% and partial load at most 30% of full load. No
+multiplier input of a disabled tile toggles in the partial-load run. At least 92%
+of flip-flops sit behind a clock gate, and SLVT cells are at most 28% of cells.

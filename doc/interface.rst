@@ -30,10 +30,10 @@ port                   dir  width  clock     side   meaning
 ``penable``            in   1      pclk      S
 ``pwrite``             in   1      pclk      S
 ``pwdata``             in   32     pclk      S
-``prdata``             out  32     pclk      S      read data in the access phase of a read,
-                                                    else 0
+``prdata``             out  32     pclk      S      read data while ``psel & penable`` of a
+                                                    read (also with PREADY low), else 0
 ``pready``             out  1      pclk      S      low while the ``pclk`` domain is in reset
-``pslverr``            out  1      pclk      S      error in the access phase, else 0
+``pslverr``            out  1      pclk      S      error while ``psel & penable``, else 0
 ``scan_en``            in   1                W      scan shift enable, 0 in functional mode
 ``test_mode``          in   1                W      holds the reset synchronizers inactive
 ``scan_in``            in   9                W      chains 0 to 7 (``clk_core``), 8 (``pclk``)
@@ -102,7 +102,7 @@ configuration write while apply is pending        PSLVERR, no effect
 STEP write with a value above 13                  PSLVERR, no effect
 APPLY write of 1, nothing pending                 request raised, OKAY
 APPLY write of 1 while pending                    PSLVERR, no effect
-APPLY write of 0                                  no effect, OKAY
+APPLY write of 0, core ready                      no effect, OKAY
 write to STATUS or COEF_RDATA                     PSLVERR, no effect
 ================================================  ==========================================
 
@@ -127,7 +127,7 @@ COEF_ADDR or COEF_WDATA write while busy          PSLVERR, no effect
 COEF_ADDR write with tap at or above TAPS         PSLVERR, no effect
 COEF_CMD write with GO, not busy                  command started, OKAY
 COEF_CMD write with GO while busy                 PSLVERR, no effect
-COEF_CMD write without GO                         no effect, OKAY
+COEF_CMD write without GO, core ready             no effect, OKAY
 ================================================  ==========================================
 
 On the core side a command reaches the selected tile's input register two edges
@@ -168,15 +168,18 @@ above, with a maximum-delay constraint on those paths.
 
 * The apply request rises only from an APPLY write or a reload (below). It falls
   when the synchronized acknowledge is seen high. Pending is
-  ``request | synchronized acknowledge | !core ready``.
+  ``request | synchronized acknowledge | !core ready | reload due``, where reload
+  due covers the one cycle between core-ready rising and the reload request, so
+  APPLY never reads 0 in between.
 * The coefficient request rises only from a COEF_CMD write with GO. It falls when
   the synchronized acknowledge is seen high. When a read completes, COEF_RDATA is
   loaded from the core's read data in that cycle. Busy is
   ``request | synchronized acknowledge | !core ready``.
 * While the synchronized core-ready is low, both requests are held low. A
   coefficient request caught in this way sets ERROR.
-* When the synchronized core-ready rises and core-ready was seen high before
-  since the last ``presetn``, the apply request is raised (reload). The core then
+* One edge after the synchronized core-ready rises (seen through a registered
+  copy), and only if core-ready was seen high before since the last ``presetn``,
+  the apply request is raised (reload). The core then
   loads the programmed map, and adaptation restarts from zero coefficients.
 
 ``clk_core`` side:

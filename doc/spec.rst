@@ -108,8 +108,8 @@ register           next value at each edge                                  rese
 ``cwr2``, ``ctap2``, ``cwdata2``  inputs when ``coef_sel``, else held        none
 =================  =======================================================  =======
 
-``clr2`` is high in the first cycle of reset and in the cycle after ``cfg_enable``
-rises. Registers marked "none" are read only under a valid that is reset, so they
+``clr2`` is high in every cycle of reset and in the first cycle after
+``cfg_enable`` rises. Registers marked "none" are read only under a valid that is reset, so they
 need no reset.
 
 The stage 3 registers are copied once per group of eight taps (``TAPS / 8`` groups,
@@ -155,7 +155,7 @@ History
 The history holds ``TAPS`` entries ``h[0]`` to ``h[TAPS-1]`` of 5 bits, a present
 bit and a symbol code. At each edge::
 
-    h[*] = absent                                 if clr2
+    h[*] = 0 (absent, code 0)                     if clr2
     h[0] = first2 ? {1, dsym2 code of pair2} : hist_in,
     h[j] = h[j-1]                                 else if dsymv2
     hold                                          otherwise
@@ -316,9 +316,11 @@ outputs inactive.
 loop-delay line's valid bits, the configuration image (to the reset map), the
 coefficient command logic, and through the reset tree every tile. The core
 reset is registered once in the top (``rtop``) and once per tile (``rtile``),
-which drives the tile's ``rst_n``. The tile then clears its stage 3 registers one
-edge later and its partial sums, histories and coefficients one edge after that.
-The core-ready level is low while ``rtop`` is high.
+which drives the tile's ``rst_n``. Through its stage 2 registers the tile then
+clears its histories one edge later, and its partial sums and coefficients one
+edge after that. The core-ready level is low while ``rtop`` is high. Pipeline
+registers behind the port registers are not reset, because the minimum reset
+length flushes them.
 
 The port registers accept a valid at the first edge at which ``rtop`` was low in
 the cycle before. With ``rst_core_n`` released more than a setup time before edge

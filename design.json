@@ -12,28 +12,75 @@
     "rtl/enc_core_ctrl.sv",
     "rtl/enc_loop_delay.sv",
     "rtl/enc_filter_sum.sv",
+    "rtl/enc_output_stage.sv",
     "rtl/enc_lane.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_enc_lane",
-    "files": ["tb/tb_enc_lane.sv"],
+    "files": [
+      "tb/tb_enc_lane.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=adapt_full +min_initial=60 +max_residual=12",
+      "+test=adapt_gap +min_initial=60 +max_residual=12",
+      "+test=adapt_sparse +min_initial=60 +max_residual=12",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=coef",
+      "+test=config",
+      "+test=random_map"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/enc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/enc_lane/config.mk", "sdc": ["constraints/enc_lane.func.sdc"]},
-  "goal": {"figure": "bench_msym_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/enc_lane/config.mk",
+    "sdc": [
+      "constraints/enc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msym_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -130,9 +130,10 @@ COEF_CMD write with GO while busy                 PSLVERR, no effect
 COEF_CMD write without GO, core ready             no effect, OKAY
 ================================================  ==========================================
 
-On the core side a command reaches the selected tile's input register two edges
-after the core acts on it. The tile reads the coefficient in the next cycle, and a
-write lands one edge later. Commands work on disabled tiles as on enabled ones.
+On the core side a command reaches the selected tile's input register at the
+edge after the core acts on it. The tile reads the coefficient at the following
+edge, and a write lands one edge later. The core takes no new command while one
+is in progress. Commands work on disabled tiles as on enabled ones.
 
 =========================================================  ==================================
 meeting                                                    outcome

@@ -1,0 +1,445 @@
+`timescale 1ns/1ps
+
+module tb_enc_lane;
+
+  localparam int CORE_DEPTH = 1 << 20;
+  localparam int APB_DEPTH = 1 << 17;
+  localparam int PCLK_PS = 8000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int WINDOW = 256;
+
+  // both resets start high, so that row 0 asserts them with an edge at time 0
+  // and the asynchronous resets act before the first clock edge
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic [15:0] tx_sym = '0;
+  logic        tx_sym_valid = 1'b0;
+  logic [11:0] rx_sample = '0;
+  logic        rx_sample_valid = 1'b0;
+  logic        err_sign = 1'b0;
+  logic        err_valid = 1'b0;
+  logic [11:0] out_sample;
+  logic        out_sample_valid;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b1;
+  logic [11:0] paddr = '0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  enc_lane dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .tx_sym           (tx_sym),
+    .tx_sym_valid     (tx_sym_valid),
+    .rx_sample        (rx_sample),
+    .rx_sample_valid  (rx_sample_valid),
+    .err_sign         (err_sign),
+    .err_valid        (err_valid),
+    .out_sample       (out_sample),
+    .out_sample_valid (out_sample_valid),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  string test;
+  real   period_ns;
+  int    period_ps;
+  bit    adapt_run;
+  real   min_initial;
+  real   max_residual;
+
+  // the first word of each file is the row count, so row n sits at index n + 1
+  logic [63:0] core_rows [0:CORE_DEPTH];
+  logic [95:0] apb_rows [0:APB_DEPTH];
+  int core_count;
+  int apb_count;
+  int core_first_reset = -1;
+  int apb_first_reset = -1;
+
+  int errors = 0;
+  int checked_rows = 0;
+  int valid_count = 0;
+  int first_valid_row = -1;
+  int last_valid_row = -1;
+  int adapt_count = 0;
+  longint first_sum = 0;
+  longint residual_ring [WINDOW];
+  logic [11:0] last_sample = '0;
+  bit core_done = 1'b0;
+  bit apb_done = 1'b0;
+
+  task automatic stop_fail(input string reason);
+    $display("BENCH FAIL %s: %s", test, reason);
+    $error("test %s failed", test);
+    $finish;
+  endtask
+
+  task automatic report(input string kind, input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("%s %s %s", kind, test, message);
+    if (errors == ERROR_LIMIT)
+      stop_fail($sformatf("%0d errors, stopped", errors));
+  endtask
+
+  task automatic compare(input string where, input int row, input string signal,
+                         input logic [31:0] expected, input logic [31:0] got);
+    if (got !== expected)
+      report("MISMATCH", $sformatf("%s row %0d %s expected 0x%0h got 0x%0h", where, row, signal, expected, got));
+  endtask
+
+  // reset history from the stimulus
+  function automatic bit core_high(input int first, input int last);
+    if (first < 0)
+      return 1'b0;
+    for (int n = first; n <= last; n++)
+      if (!core_rows[n + 1][0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit core_low(input int first, input int last);
+    if (first < 0)
+      return 1'b0;
+    for (int n = first; n <= last; n++)
+      if (core_rows[n + 1][0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit apb_high(input int first, input int last);
+    if (first < 0)
+      return 1'b0;
+    for (int m = first; m <= last; m++)
+      if (!apb_rows[m + 1][0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit apb_low(input int first, input int last);
+    if (first < 0)
+      return 1'b0;
+    for (int m = first; m <= last; m++)
+      if (apb_rows[m + 1][0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic load_files();
+    string folder;
+    int handle;
+
+    folder = {"tests/cases/", test};
+    foreach (core_rows[i])
+      core_rows[i] = '1;
+    foreach (apb_rows[i])
+      apb_rows[i] = '1;
+
+    handle = $fopen({folder, "/core.hex"}, "r");
+    if (handle == 0)
+      stop_fail({"cannot open ", folder, "/core.hex"});
+    $fclose(handle);
+    handle = $fopen({folder, "/apb.hex"}, "r");
+    if (handle == 0)
+      stop_fail({"cannot open ", folder, "/apb.hex"});
+    $fclose(handle);
+
+    $readmemh({folder, "/core.hex"}, core_rows);
+    $readmemh({folder, "/apb.hex"}, apb_rows);
+    core_count = int'(core_rows[0]);
+    apb_count = int'(apb_rows[0]);
+    if (core_rows[0] == '1 || core_count < 1 || core_count >= CORE_DEPTH)
+      stop_fail($sformatf("core.hex row count 0x%0h out of range", core_rows[0]));
+    if (apb_rows[0] == '1 || apb_count < 1 || apb_count >= APB_DEPTH)
+      stop_fail($sformatf("apb.hex row count 0x%0h out of range", apb_rows[0]));
+
+    // rows left at all ones were missing from the file
+    if (core_rows[core_count + 1] !== '1)
+      stop_fail("core.hex holds more rows than its count");
+    if (apb_rows[apb_count + 1] !== '1)
+      stop_fail("apb.hex holds more rows than its count");
+    for (int n = 0; n < core_count; n++) begin
+      if (core_rows[n + 1][62:61] != 0 || core_rows[n + 1][47:33] != 0)
+        stop_fail($sformatf("core.hex row %0d malformed or missing", n));
+      if (core_first_reset < 0 && !core_rows[n + 1][0])
+        core_first_reset = n;
+    end
+    for (int m = 0; m < apb_count; m++) begin
+      if (apb_rows[m + 1][95:83] != 0)
+        stop_fail($sformatf("apb.hex row %0d malformed or missing", m));
+      if (apb_first_reset < 0 && !apb_rows[m + 1][0])
+        apb_first_reset = m;
+    end
+  endtask
+
+  // clocks
+  task automatic run_core_clock();
+    #(1000 * 1ps);
+    forever begin
+      clk_core = 1'b1;
+      #((period_ps / 2) * 1ps);
+      clk_core = 1'b0;
+      #((period_ps - period_ps / 2) * 1ps);
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(3000 * 1ps);
+    forever begin
+      pclk = 1'b1;
+      #((PCLK_PS / 2) * 1ps);
+      pclk = 1'b0;
+      #((PCLK_PS / 2) * 1ps);
+    end
+  endtask
+
+  task automatic run_watchdog();
+    longint limit_ps;
+
+    limit_ps = 1000 + longint'(core_count) * period_ps;
+    if (3000 + longint'(apb_count) * PCLK_PS > limit_ps)
+      limit_ps = 3000 + longint'(apb_count) * PCLK_PS;
+    limit_ps += 100000;
+    #(limit_ps * 1ps);
+    stop_fail("watchdog expired before the last row was checked");
+  endtask
+
+  task automatic check_core(input int n);
+    logic [63:0] row;
+    bit expected_valid;
+
+    row = core_rows[n + 1];
+
+    // model comparison
+    if (row[63]) begin
+      checked_rows++;
+      compare("core", n, "out_sample_valid", 32'(row[48]), 32'(out_sample_valid));
+      compare("core", n, "out_sample", 32'(row[60:49]), 32'(out_sample));
+      if (row[48] && out_sample_valid) begin
+        valid_count++;
+        if (first_valid_row < 0)
+          first_valid_row = n;
+        last_valid_row = n;
+      end
+    end
+    compare("core", n, "scan_out", 32'(0), 32'(scan_out));
+
+    if (core_first_reset < 0 || n <= core_first_reset)
+      return;
+
+    // a sample taken at edge n - 8 is output in row n, and the port takes
+    // nothing until three edges after the reset release
+    if (n - 8 > core_first_reset && core_high(n - 8, n)) begin
+      expected_valid = core_rows[n - 7][18] && core_high(n - 11, n - 9);
+      if (out_sample_valid !== expected_valid)
+        report("CHECK", $sformatf("core row %0d latency: out_sample_valid expected %0d got %0d (row %0d rx_sample_valid %0d)",
+                                  n, expected_valid, out_sample_valid, n - 8, core_rows[n - 7][18]));
+    end
+
+    // output in reset
+    if (core_low(n - 2, n)) begin
+      if (out_sample_valid !== 1'b0)
+        report("CHECK", $sformatf("core row %0d in reset: out_sample_valid expected 0 got %0d", n, out_sample_valid));
+      if (out_sample !== '0)
+        report("CHECK", $sformatf("core row %0d in reset: out_sample expected 0x0 got 0x%0h", n, out_sample));
+    end
+
+    // hold while not valid
+    if (n - 2 > core_first_reset && core_high(n - 2, n) && out_sample_valid === 1'b0
+        && out_sample !== last_sample)
+      report("CHECK", $sformatf("core row %0d hold: out_sample changed from 0x%0h to 0x%0h without out_sample_valid",
+                                n, last_sample, out_sample));
+
+    // residual echo
+    if (adapt_run && n - 2 > core_first_reset && core_high(n - 2, n) && out_sample_valid === 1'b1) begin
+      longint magnitude;
+
+      magnitude = $signed(out_sample) < 0 ? -longint'($signed(out_sample)) : longint'($signed(out_sample));
+      if (adapt_count < WINDOW)
+        first_sum += magnitude;
+      residual_ring[adapt_count % WINDOW] = magnitude;
+      adapt_count++;
+    end
+  endtask
+
+  task automatic run_core();
+    longint now_ps = 0;
+    longint target_ps;
+    logic [63:0] row;
+
+    for (int n = 0; n < core_count; n++) begin
+      row = core_rows[n + 1];
+
+      target_ps = (n == 0) ? 0 : 1000 + (longint'(n) - 1) * period_ps + 100;
+      if (target_ps > now_ps)
+        #((target_ps - now_ps) * 1ps);
+      now_ps = target_ps;
+      rst_core_n = row[0];
+      tx_sym_valid = row[1];
+      tx_sym = row[17:2];
+      rx_sample_valid = row[18];
+      rx_sample = row[30:19];
+      err_valid = row[31];
+      err_sign = row[32];
+
+      target_ps = 1000 + longint'(n) * period_ps - 100;
+      #((target_ps - now_ps) * 1ps);
+      now_ps = target_ps;
+      check_core(n);
+      last_sample = out_sample;
+    end
+  endtask
+
+  task automatic check_apb(input int m);
+    logic [95:0] row;
+    bit access;
+
+    row = apb_rows[m + 1];
+
+    // model comparison
+    if (row[48]) begin
+      checked_rows++;
+      compare("apb", m, "pready", 32'(row[81]), 32'(pready));
+      compare("apb", m, "pslverr", 32'(row[82]), 32'(pslverr));
+      compare("apb", m, "prdata", row[80:49], prdata);
+    end
+
+    if (apb_first_reset < 0 || m <= apb_first_reset)
+      return;
+
+    // pready against the reset synchronizer
+    if (apb_high(m - 3, m) && pready !== 1'b1)
+      report("CHECK", $sformatf("apb row %0d pready low although presetn has been high for four cycles", m));
+    if (apb_low(m - 1, m) && pready !== 1'b0)
+      report("CHECK", $sformatf("apb row %0d pready high while presetn is low", m));
+
+    // outputs outside the access phase
+    access = row[1] && row[2];
+    if (!access && pslverr !== 1'b0)
+      report("CHECK", $sformatf("apb row %0d pslverr high outside an access phase", m));
+    if (!(access && !row[3]) && prdata !== '0)
+      report("CHECK", $sformatf("apb row %0d prdata 0x%0h outside the access phase of a read", m, prdata));
+  endtask
+
+  task automatic run_apb();
+    longint now_ps = 0;
+    longint target_ps;
+    logic [95:0] row;
+
+    for (int m = 0; m < apb_count; m++) begin
+      row = apb_rows[m + 1];
+
+      target_ps = (m == 0) ? 0 : 3000 + (longint'(m) - 1) * PCLK_PS + 100;
+      if (target_ps > now_ps)
+        #((target_ps - now_ps) * 1ps);
+      now_ps = target_ps;
+      presetn = row[0];
+      psel = row[1];
+      penable = row[2];
+      pwrite = row[3];
+      paddr = row[15:4];
+      pwdata = row[47:16];
+
+      target_ps = 3000 + longint'(m) * PCLK_PS - 100;
+      #((target_ps - now_ps) * 1ps);
+      now_ps = target_ps;
+      check_apb(m);
+    end
+  endtask
+
+  task automatic final_checks();
+    real rate;
+    real residual_first;
+    real residual_last;
+    longint last_sum = 0;
+
+    if (checked_rows == 0)
+      stop_fail("no row had its check bit set");
+
+    if (valid_count > 0) begin
+      rate = real'(valid_count) * 1.0e6 / (real'(last_valid_row - first_valid_row + 1) * period_ps);
+      $display("FIGURE msym_per_s %.1f", rate);
+    end else if (test == "workload") begin
+      stop_fail("no valid output was checked");
+    end
+
+    if (adapt_run) begin
+      if (adapt_count < 2 * WINDOW)
+        stop_fail($sformatf("only %0d valid outputs, %0d needed for the residual", adapt_count, 2 * WINDOW));
+      for (int i = 0; i < WINDOW; i++)
+        last_sum += residual_ring[i];
+      residual_first = real'(first_sum) / WINDOW;
+      residual_last = real'(last_sum) / WINDOW;
+      $display("FIGURE residual_first %.2f", residual_first);
+      $display("FIGURE residual_last %.2f", residual_last);
+      if (residual_first < min_initial)
+        report("CHECK", $sformatf("residual of the first %0d outputs %.2f below %.2f", WINDOW, residual_first, min_initial));
+      if (residual_last > max_residual)
+        report("CHECK", $sformatf("residual of the last %0d outputs %.2f above %.2f", WINDOW, residual_last, max_residual));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      stop_fail("no +test given");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      stop_fail("no +period_ns given");
+    period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    if (period_ps < 400)
+      stop_fail($sformatf("period of %0d ps is too short for the drive and compare offsets", period_ps));
+
+    adapt_run = test.len() > 6 && test.substr(0, 5) == "adapt_";
+    if (adapt_run) begin
+      if (!$value$plusargs("min_initial=%f", min_initial))
+        stop_fail("adaptation run without +min_initial");
+      if (!$value$plusargs("max_residual=%f", max_residual))
+        stop_fail("adaptation run without +max_residual");
+    end
+
+    load_files();
+    $display("test %s: %0d core rows, %0d apb rows, clk_core %0d ps", test, core_count, apb_count, period_ps);
+
+    fork
+      run_core_clock();
+      run_pclk();
+      run_watchdog();
+      begin
+        run_core();
+        core_done = 1'b1;
+      end
+      begin
+        run_apb();
+        apb_done = 1'b1;
+      end
+    join_none
+    wait (core_done && apb_done);
+
+    final_checks();
+    if (errors > 0)
+      stop_fail($sformatf("%0d errors", errors));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

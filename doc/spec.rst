@@ -16,7 +16,9 @@ register stage, the resets, and the floorplan, clock, scan and power plans.
 Function
 --------
 
-Each tile holds ``TAPS`` taps (40 in this implementation, 32 to 48 accepted). A
+Each tile holds ``TAPS`` taps (32 in this implementation, 32 to 48 accepted). The
+first synthesis of the tile gave about 1,000 cells a tap, so 32 is the accepted
+size nearest the estimate of 25,000 cells a tile. A
 filter is a run of consecutive tiles, the first of which has its FIRST bit set. A
 filter of ``m`` tiles starting at tile ``f`` has ``m * TAPS`` taps. Tap ``j`` of
 tile ``f + q`` is filter tap ``k = q * TAPS + j``. Filter tap ``k`` multiplies the
@@ -27,10 +29,10 @@ The reset map (the default map) is:
 ========  ======  ======  =====
 filter    tiles   taps    pair
 ========  ======  ======  =====
-echo      0 to 6  280     0
-NEXT 1    7 to 9  120     1
-NEXT 2    10-12   120     2
-NEXT 3    13-15   120     3
+echo      0 to 6  224     0
+NEXT 1    7 to 9  96      1
+NEXT 2    10-12   96      2
+NEXT 3    13-15   96      3
 ========  ======  ======  =====
 
 The cancelled sample is the received sample minus the sum of all filter outputs,

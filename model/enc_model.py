@@ -1,6 +1,6 @@
 import numpy as np
 
-TAPS = 40
+TAPS = 32
 TILES = 16
 LINE_DEPTH = 64
 STEP_MAX = 13

@@ -28,7 +28,7 @@ DEFAULT_MAP = dict(enable=RESET_ENABLE, first=RESET_FIRST, pair=RESET_PAIR)
 ADAPT_MAP = dict(enable=(1 << 7) | (1 << 8), first=1 << 7, pair=0)
 PARTIAL_MAP = dict(enable=0x00FF, first=0x00E1, pair=(1 << 10) | (2 << 12) | (3 << 14))
 
-ECHO = [4, 12, -7, 3, 2, -1.5, 1, 0.5] + [0] * 30 + [1.5, 3, -2, 1, 0.5]
+ECHO = [4, 12, -7, 3, 2, -1.5, 1, 0.5] + [0] * (TAPS - 10) + [1.5, 3, -2, 1, 0.5]
 NEXT = [[0.5, 2, -1.5, 1, -0.5], [-1, 1.5, 0.5, -0.5], [0.5, -1, 1, 0.5, -0.5, 0.25]]
 
 
@@ -325,8 +325,8 @@ class Workload(Scenario):
 
 class Idle(Scenario):
     rows = 2800
-    preload = [(0, 0, 0x1F40), (3, 17, -0x2A00), (7, 39, 0x3FFFF), (10, 5, 0x0C80), (12, 20, -0x20000),
-               (15, 38, 0x1FFFF)]
+    preload = [(0, 0, 0x1F40), (3, 17, -0x2A00), (7, TAPS - 1, 0x3FFFF), (10, 5, 0x0C80), (12, 20, -0x20000),
+               (15, TAPS - 2, 0x1FFFF)]
 
     def script(self):
         yield from start()
@@ -540,14 +540,14 @@ class Coef(Scenario):
         yield from idle(30)
 
         # reads of several tiles while adapting
-        for tile, tap in ((0, 0), (3, 21), (9, 39), (15, 3)):
+        for tile, tap in ((0, 0), (3, 21), (9, TAPS - 1), (15, 3)):
             yield from coef_command(tile, tap)
 
         # writes that meet updates of the same tap
         yield from coef_command(0, 1, 0x12345)
         yield from coef_command(0, 1)
-        yield from coef_command(6, 39, COEF_MIN)
-        yield from coef_command(6, 39)
+        yield from coef_command(6, TAPS - 1, COEF_MIN)
+        yield from coef_command(6, TAPS - 1)
 
         # busy
         yield from write(REG_COEF_ADDR, 2 | (30 << 8), 0)
@@ -561,9 +561,9 @@ class Coef(Scenario):
         yield from read(REG_COEF_RDATA, 0)
 
         # address and step range
-        yield from write(REG_COEF_ADDR, 1 | (40 << 8), 1)
+        yield from write(REG_COEF_ADDR, 1 | (TAPS << 8), 1)
         yield from write(REG_COEF_ADDR, 1 | (63 << 8), 1)
-        yield from write(REG_COEF_ADDR, 1 | (39 << 8), 0)
+        yield from write(REG_COEF_ADDR, 1 | ((TAPS - 1) << 8), 0)
         yield from read(REG_COEF_ADDR, 0)
         yield from write(REG_STEP, 14, 1)
         yield from write(REG_STEP, 15, 1)
@@ -598,12 +598,12 @@ class Coef(Scenario):
 
         # preload a disabled tile, then enable it
         yield from configure(dict(freeze=1))
-        for tap, value in ((0, 0x0A00), (2, COEF_MAX), (39, -0x0800)):
+        for tap, value in ((0, 0x0A00), (2, COEF_MAX), (TAPS - 1, -0x0800)):
             yield from coef_command(15, tap, value)
         yield from coef_command(15, 2)
         yield from configure(dict(enable=0xFFFF))
         yield from coef_command(15, 0)
-        yield from coef_command(15, 39)
+        yield from coef_command(15, TAPS - 1)
         yield from configure(dict(freeze=0))
         yield from idle(10)
         yield from coef_command(15, 0)
@@ -807,12 +807,12 @@ def tile_update(seed, start_seed=1):
         for cycle in range(120):
             word = (code << 4) | int(rng.integers(0, 16))
             changes = tile.traffic(sym=0.5, psum=True)
-            changes.update(dsym_in_valid=1, dsym_in=word, err_in_valid=int(cycle > 40), err_in_sign=sign)
+            changes.update(dsym_in_valid=1, dsym_in=word, err_in_valid=int(cycle > TAPS), err_in_sign=sign)
             if cycle % 5 == 0:
                 tile.read(int(rng.integers(0, TAPS)), **changes)
             else:
                 tile.free(**changes)
-        for tap in (0, 13, 39):
+        for tap in (0, 13, TAPS - 1):
             tile.read(tap, err_in_valid=0, dsym_in_valid=0)
 
     # history from hist_in, with absent entries, frozen and running
@@ -860,7 +860,7 @@ def tile_access(seed, start_seed=1):
                             coef_wdata=tile.random_word(18))
                 tile.free(**junk, **changes)
         # write then read of one tap, back to back
-        for tap in (0, 7, 8, 39):
+        for tap in (0, 7, 8, TAPS - 1):
             tile.write(tap, int(rng.integers(0, 1 << 18)), **tile.traffic(sym=1.0, err=1.0))
             tile.read(tap, **tile.traffic(sym=1.0, err=1.0))
             tile.read(tap, **tile.traffic(sym=1.0, err=1.0))
@@ -874,7 +874,7 @@ def tile_enable(seed, start_seed=1):
     tile.free(cfg_freeze=0, cfg_step=one_hot(7))
     enable = 1
     for block in range(60):
-        length = int(rng.choice([1, 2, 3, 10, 40, 80]))
+        length = int(rng.choice([1, 2, 3, 10, TAPS, 2 * TAPS]))
         for cycle in range(length):
             changes = tile.traffic(sym=0.9, dsym=0.9, err=0.7, psum=True)
             changes["cfg_enable"] = enable

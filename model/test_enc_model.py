@@ -4,7 +4,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_vectors  # noqa: E402
-from enc_model import Lane, LaneRun, TileRun, cancel, level, lms, one_hot  # noqa: E402
+from enc_model import TAPS, Lane, LaneRun, TileRun, cancel, level, lms, one_hot  # noqa: E402
 
 
 def tile_inputs(**changes):
@@ -72,7 +72,7 @@ def test_psum_chain():
     reset_tile(run)
     for _ in range(4):
         run.step(tile_inputs())
-    for _ in range(39):
+    for _ in range(TAPS - 1):
         run.step(tile_inputs(sym_in_valid=1, sym_in=0xFFFF, cfg_last=0, psum_in=1000))
     outputs = [run.step(tile_inputs(sym_in_valid=1, sym_in=0xFFFF, cfg_last=0, psum_in=1000))[0] for _ in range(4)]
     assert outputs == [0, 0, 0, 1000]
@@ -113,7 +113,7 @@ def test_first_input_after_release():
     def stream(n, run):
         return dict(gen_vectors.quiet_row(), rx_sample_valid=1, rx_sample=n)
     run = lane_run(60, reset_then(40, stream), gen_vectors.start())
-    outputs = [(row[1], row[2]) for row in run.core_rows]
+    outputs = [(row[1] and row[3], row[2]) for row in run.core_rows]
     first = next(n for n, (valid, _) in enumerate(outputs) if valid)
     assert first == 40 + 3 + 8
     assert outputs[first][1] == 43
@@ -128,7 +128,7 @@ def test_latency_seven():
             row.update(rx_sample_valid=1, rx_sample=(-300) & 0xFFF)
         return row
     run = lane_run(70, reset_then(40, stream), gen_vectors.start())
-    valid = [n for n, row in enumerate(run.core_rows) if row[1]]
+    valid = [n for n, row in enumerate(run.core_rows) if row[1] and row[3]]
     assert valid == [58, 61]
     assert [run.core_rows[n][2] for n in (57, 58, 60, 61, 62)] == [0, 2047, 2047, -300, -300]
 

@@ -30,7 +30,7 @@ module enc_lane (
 );
 
   // the COEF_ADDR range check uses it, so it must match the default of enc_tile
-  localparam int TAPS = 40;
+  localparam int TAPS = 32;
 
   // default map
   localparam logic [15:0] MAP_ENABLE = 16'hFFFF;

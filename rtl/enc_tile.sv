@@ -1,5 +1,5 @@
 module enc_tile #(
-  parameter int TAPS = 40
+  parameter int TAPS = 32
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -37,7 +37,8 @@ port                   dir  width  clock     side   meaning
 ``scan_en``            in   1                W      scan shift enable, 0 in functional mode
 ``test_mode``          in   1                W      holds the reset synchronizers inactive
 ``scan_in``            in   9                W      chains 0 to 7 (``clk_core``), 8 (``pclk``)
-``scan_out``           out  9                W      tied low until chains are stitched
+``scan_out``           out  9                W      chain outputs, undefined in functional
+                                                    mode
 =====================  ===  =====  ========  =====  =======================================
 
 Stream inputs have no backpressure. Each is taken at a rising edge of
@@ -252,7 +253,7 @@ port                 dir  width   from or to                           edge, lay
 ``hist_out``         out  5       tile i+1 ``hist_in``                 E, M4
 ``scan_en``          in   1       scan enable                          N, M5
 ``scan_in``          in   8       scan chains                          N, M5
-``scan_out``         out  8       scan chains, tied low until stitched N, M5
+``scan_out``         out  8       scan chains                          N, M5
 ===================  ===  ======  ===================================  ===========
 
 Every input is registered once at the tile's edge (stage 2) except ``psum_in``,

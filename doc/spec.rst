@@ -107,7 +107,8 @@ register           next value at each edge                                  rese
 ``errv2``          ``err_in_valid & cfg_enable & rst_n``                    n/a
 ``errs2``          ``err_in_sign`` when ``err_in_valid & cfg_enable``        none
 ``csel2``          ``coef_sel & rst_n``                                     n/a
-``cwr2``, ``ctap2``, ``cwdata2``  inputs when ``coef_sel``, else held        none
+``cwr2``           ``coef_wr`` when ``coef_sel``, else held, and           none
+                   likewise ``ctap2`` and ``cwdata2``
 =================  =======================================================  =======
 
 ``clr2`` is high in every cycle of reset and in the first cycle after

@@ -243,7 +243,6 @@ module tb_enc_lane;
         last_valid_row = n;
       end
     end
-    compare("core", n, "scan_out", 32'(0), 32'(scan_out));
 
     if (core_first_reset < 0 || n <= core_first_reset)
       return;

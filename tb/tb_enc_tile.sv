@@ -180,7 +180,6 @@ module tb_enc_tile;
       compare(n, "hist_out", 32'(row[158:154]), 32'(hist_out));
       compare(n, "coef_rdata", 32'(row[176:159]), 32'(coef_rdata));
     end
-    compare(n, "scan_out", 32'(0), 32'(scan_out));
 
     if (first_reset < 0 || n - 4 <= first_reset)
       return;

@@ -97,17 +97,18 @@ register           next value at each edge                                  rese
 ``rst2``           ``!rst_n``                                               n/a
 ``en2``            ``cfg_enable & rst_n``                                   n/a
 ``clr2``           ``!rst_n | (cfg_enable & !en2)``                         n/a
-``pair2``          ``cfg_pair``; also ``first2``, ``last2``, ``step2``,      n/a
-                   ``freeze2`` from their inputs
+``pair2``          ``cfg_pair``, and likewise ``first2``, ``last2``,        n/a
+                   ``step2`` and ``freeze2``
 ``symv2``          ``sym_in_valid & cfg_enable & rst_n``                    n/a
-``sym2``           ``sym_in`` when ``sym_in_valid & cfg_enable``, else held  none
+``sym2``           ``sym_in`` when ``sym_in_valid & cfg_enable``,           none
+                   else held
 ``dsymv2``         ``dsym_in_valid & cfg_enable & rst_n``                   n/a
-``dsym2``          ``dsym_in`` when ``dsym_in_valid & cfg_enable``, else     none
-                   held
+``dsym2``          ``dsym_in`` when ``dsym_in_valid & cfg_enable``,         none
+                   else held
 ``errv2``          ``err_in_valid & cfg_enable & rst_n``                    n/a
-``errs2``          ``err_in_sign`` when ``err_in_valid & cfg_enable``        none
+``errs2``          ``err_in_sign`` when ``err_in_valid & cfg_enable``       none
 ``csel2``          ``coef_sel & rst_n``                                     n/a
-``cwr2``           ``coef_wr`` when ``coef_sel``, else held, and           none
+``cwr2``           ``coef_wr`` when ``coef_sel``, else held, and            none
                    likewise ``ctap2`` and ``cwdata2``
 =================  =======================================================  =======
 
@@ -124,10 +125,10 @@ register     next value at each edge                                    clock ga
 ===========  =========================================================  ==========
 ``pe3``      ``symv2 | clr2``                                           none
 ``clr3``     ``clr2``                                                   none
-``lvl3``     level of code ``sym2[4*pair2+3 : 4*pair2]`` when ``symv2``,   ``symv2``
-             else held
-``ce3``      ``ue | we | rst2``, with ``ue = errv2 & !freeze2`` and        none
-             ``we = csel2 & cwr2 & (ctap2 in group g)``
+``lvl3``     level of code ``sym2[4*pair2+3 : 4*pair2]``                ``symv2``
+             when ``symv2``, else held
+``ce3``      ``ue | we | rst2``, with ``ue = errv2 & !freeze2``         none
+             and ``we = csel2 & cwr2 & (ctap2 in group g)``
 ``ue3``      ``ue``                                                     none
 ``we3``      ``we``                                                     none
 ``crst3``    ``rst2``                                                   none
@@ -421,3 +422,4 @@ full load (``workload``), idle (``idle``) and partial load (``partial``, 8 tiles
 Idle must be at most 16% and partial load at most 30% of full load. No
 multiplier input of a disabled tile toggles in the partial-load run. At least 92%
 of flip-flops sit behind a clock gate, and SLVT cells are at most 28% of cells.
+

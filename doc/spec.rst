@@ -280,14 +280,14 @@ and holds otherwise. ``out_sample_valid`` is the delayed sample valid.
 A received sample is paired with the filter sum of the symbols that arrived in
 the same cycle. The four cases of the two input valids are:
 
-=================  ==================  ======================================================
+=================  ===================  ======================================================
 ``tx_sym_valid``   ``rx_sample_valid``  result, 7 cycles later
-=================  ==================  ======================================================
-1                  1                   ``y`` from ``x`` and the filter sum, valid
-0                  1                   ``y`` from ``x`` and a filter sum of zero, valid
-1                  0                   the filters advance, no output, ``out_sample`` holds
-0                  0                   nothing, ``out_sample`` holds
-=================  ==================  ======================================================
+=================  ===================  ======================================================
+1                  1                    ``y`` from ``x`` and the filter sum, valid
+0                  1                    ``y`` from ``x`` and a filter sum of zero, valid
+1                  0                    the filters advance, no output, ``out_sample`` holds
+0                  0                    nothing, ``out_sample`` holds
+=================  ===================  ======================================================
 
 Latencies
 ~~~~~~~~~

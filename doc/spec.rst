@@ -135,6 +135,9 @@ register     next value at each edge                                    clock ga
 ``sgn3``     ``errs2``                                                  none
 ===========  =========================================================  ==========
 
+The operand register ``lvl3`` is held as the three radix-4 Booth digits of the
+level, one copy for every four taps.
+
 One copy per tile of ``wtap3 = ctap2`` and ``wdata3 = cwdata2`` is loaded when
 ``csel2``. The read register ``rdata3`` is loaded with ``c[ctap2]`` (the
 coefficient's value in that cycle) when ``csel2 & !cwr2``, and drives

@@ -4,7 +4,9 @@ module enc_tap (
 
   // partial sum
   input  logic        clr3,
-  input  logic [4:0]  lvl3,
+  input  logic [2:0]  times_one,
+  input  logic [2:0]  times_two,
+  input  logic [2:0]  negate,
   input  logic [25:0] psum_in,
   output logic [25:0] psum,
 
@@ -20,21 +22,12 @@ module enc_tap (
 );
 
   // radix-4 booth rows of coef[17:6] times the level
-  logic [6:0]  level_bits;
-  logic [2:0]  times_one;
-  logic [2:0]  times_two;
-  logic [2:0]  negate;
   logic [2:0]  row_sign;
   logic [12:0] magnitude [3];
   logic [25:0] row [3];
 
-  assign level_bits = {lvl3[4], lvl3, 1'b0};
-
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      times_one[i] = level_bits[2*i+1] ^ level_bits[2*i];
-      times_two[i] = (level_bits[2*i+2] ^ level_bits[2*i+1]) & ~times_one[i];
-      negate[i] = level_bits[2*i+2];
       magnitude[i] = ({13{times_one[i]}} & {coef[17], coef[17:6]}) | ({13{times_two[i]}} & {coef[17:6], 1'b0});
       row_sign[i] = magnitude[i][12] ^ negate[i];
       row[i] = 26'({~row_sign[i], magnitude[i][11:0] ^ {12{negate[i]}}}) << (2 * i);

@@ -78,11 +78,38 @@ module enc_tap_group #(
     .gated_clk   (operand_clk)
   );
 
+  // booth digits of the level
+  logic [6:0] level_bits;
+  logic [2:0] times_one;
+  logic [2:0] times_two;
+  logic [2:0] negate;
+
+  assign level_bits = {sym_level[4], sym_level, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      times_one[i] = level_bits[2*i+1] ^ level_bits[2*i];
+      times_two[i] = (level_bits[2*i+2] ^ level_bits[2*i+1]) & ~times_one[i];
+      negate[i] = level_bits[2*i+2];
+    end
+  end
+
   // operand register
-  logic [4:0] lvl3;
+  // The level is held as its booth digits, one copy for every four taps, because
+  // a single 5-bit copy feeding the decode of eight taps cost about 200 ps of fanout
+  // on the multiply-add path.
+  localparam int COPIES = (COUNT + 3) / 4;
+
+  logic [COPIES-1:0][2:0] times_one3;
+  logic [COPIES-1:0][2:0] times_two3;
+  logic [COPIES-1:0][2:0] negate3;
 
   always_ff @(posedge operand_clk) begin
-    lvl3 <= sym_level;
+    for (int k = 0; k < COPIES; k++) begin
+      times_one3[k] <= times_one;
+      times_two3[k] <= times_two;
+      negate3[k] <= negate;
+    end
   end
 
   // taps
@@ -94,20 +121,22 @@ module enc_tap_group #(
 
   for (genvar i = 0; i < COUNT; i++) begin : g_tap
     enc_tap u_tap (
-      .psum_clk (psum_clk),
-      .coef_clk (coef_clk),
-      .clr3     (clr3),
-      .lvl3     (lvl3),
-      .psum_in  (psum[i+1]),
-      .psum     (psum[i]),
-      .crst3    (crst3),
-      .write    (we3 && (wtap3 == 6'(8 * GROUP + i))),
-      .wdata3   (wdata3),
-      .update   (ue3),
-      .sgn3     (sgn3),
-      .step2    (step2),
-      .history  (history[i]),
-      .coef     (coef[i])
+      .psum_clk  (psum_clk),
+      .coef_clk  (coef_clk),
+      .clr3      (clr3),
+      .times_one (times_one3[i/4]),
+      .times_two (times_two3[i/4]),
+      .negate    (negate3[i/4]),
+      .psum_in   (psum[i+1]),
+      .psum      (psum[i]),
+      .crst3     (crst3),
+      .write     (we3 && (wtap3 == 6'(8 * GROUP + i))),
+      .wdata3    (wdata3),
+      .update    (ue3),
+      .sgn3      (sgn3),
+      .step2     (step2),
+      .history   (history[i]),
+      .coef      (coef[i])
     );
   end
 

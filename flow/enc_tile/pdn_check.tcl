@@ -1,0 +1,4 @@
+source $::env(FLOW_COMMON)/checks.tcl
+
+checks::supplies -floorplanning
+checks::macros

@@ -1,0 +1,3 @@
+source $::env(FLOW_COMMON)/scan.tcl
+
+scan::swap_flops scan_en

@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all vectors model-test bench bench-tile bench-lane mutants ci signoff clean
+.PHONY: all vectors model-test bench bench-tile bench-lane mutants fourstate gating ci signoff clean
 
 all: bench
 
@@ -29,10 +29,22 @@ mutants:
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_tile
 	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_lane
 
+# own checks
+fourstate:
+	bash scripts/fourstate_reset.sh tile
+	bash scripts/fourstate_reset.sh lane
+
+TILE_NETLIST ?= build/enc_tile/results/1_2_yosys.v
+LANE_NETLIST ?= build/enc_lane/results/1_2_yosys.v
+
+gating:
+	$(PYTHON) scripts/gating_share.py $(TILE_NETLIST)
+	$(PYTHON) scripts/gating_share.py $(LANE_NETLIST) --tile $(TILE_NETLIST)
+
 -include flow/enc_tile.mk
 -include flow/enc_lane.mk
 
-ci: model-test bench mutants tile-ci lane-ci
+ci: model-test bench mutants fourstate tile-ci lane-ci gating
 
 clean:
 	rm -rf build/*

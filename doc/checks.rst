@@ -6,8 +6,9 @@ value only because every gate enable includes the registered reset or clear
 (design review, DR-2). The power plan of the specification also sets a lower limit
 on the share of flip-flops behind a clock gate and an upper limit on the share of
 SLVT cells. The two scripts below check these points on the RTL and on the
-netlists of the flow. They write only into ``build/checks/`` (or ``$CHECKS_BUILD``), and each
-exits with a non-zero status when it fails or cannot run.
+netlists of the flow. They write only into ``build/checks/`` (or
+``$CHECKS_BUILD``), and each exits with a non-zero status when it fails or cannot
+run.
 
 Four-state reset check
 ----------------------
@@ -79,7 +80,13 @@ compiles every copy. ``dff.v`` of the kit is not used, because it redefines
 ``DFFHQNx1`` without the UDP tables. The reset synchronizers rest on the model of
 ``DFFASRHQNx1``, whose table gives a known output while ``SETN`` or ``RESETN`` is
 low. The compile and run logs are kept in ``build/checks/fourstate_LEVEL_KIND/``.
-A lane netlist takes about 8.5 minutes, the other runs less than 20 s.
+A lane netlist takes about 9 minutes, the other runs less than 20 s.
+
+An odb must first be written out as Verilog. Once the chains are stitched,
+``scan_out`` shows the last flip-flop of each chain, so a chain that ends on a
+register without reset reads X until that register is loaded. The interface
+leaves ``scan_out`` undefined in functional mode, so its unknown samples are
+counted and printed but do not fail the check.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -140,14 +147,15 @@ tiles. The limits of the power plan, at least 92% of flip-flops gated and at mos
 A Verilog netlist is read by Yosys, which flattens it into
 ``build/checks/gating/``. An ``.odb`` is first written out as Verilog by OpenROAD.
 The output has one ``level`` line for each netlist and one ``ungated`` line for each
-root, then the totals in a fixed form:
+root, then the totals in a fixed form, here for a synthesized lane with its 16
+tiles:
 
 ::
 
-    flops 29612
-    gated_flops 28639
+    flops 29804
+    gated_flops 28831
     gated_flop_pct 96.7
-    cells 527268
+    cells 457364
     slvt_cells 0
     slvt_cell_pct 0.0
     GATING PASS

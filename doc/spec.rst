@@ -339,13 +339,13 @@ touch the core, which keeps its configuration image and its coefficients. PREADY
 is low while the ``pclk`` domain is in reset, so a transfer that starts in the
 first cycle after ``presetn`` rises waits and then completes normally.
 
-======================  ================================================  =====================================
-reset                   minimum assertion                                 reason
-======================  ================================================  =====================================
-``rst_core_n``          4 rising edges of ``pclk`` and 35 of ``clk_core``  ``pclk`` must see core-ready low, so
-                                                                          that both requests are cleared
-``presetn``             4 rising edges of ``pclk``                        synchronizer, register file, PREADY
-======================  ================================================  =====================================
+======================  ====================================================  =====================================
+reset                   minimum assertion                                     reason
+======================  ====================================================  =====================================
+``rst_core_n``          4 rising edges of ``pclk`` and 35 of ``clk_core``     ``pclk`` must see core-ready low, so
+                                                                              that both requests are cleared
+``presetn``             4 rising edges of ``pclk``                            synchronizer, register file, PREADY
+======================  ====================================================  =====================================
 
 Both clocks must run while a reset is asserted.
 

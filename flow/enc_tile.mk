@@ -13,14 +13,16 @@ TILE_THREADS ?= 8
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
+tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TILE_FLOW)/$(1) \
 	WORK_HOME=$(TILE_BUILD) \
 	RESULTS_DIR=$(TILE_RESULTS) \
 	LOG_DIR=$(TILE_BUILD)/logs \
 	REPORTS_DIR=$(TILE_REPORTS) \
 	OBJECTS_DIR=$(TILE_BUILD)/objects \
 	NUM_CORES=$(TILE_THREADS)
+TILE_ORFS = $(call tile_orfs,config.mk)
+TILE_BACKEND = $(call tile_orfs,backend.mk) DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 # stage inputs
 TILE_RTL = $(addprefix $(TILE_ROOT)/,$(shell jq -r '.files[]' $(TILE_ROOT)/designs/enc_tile.json))
@@ -31,11 +33,29 @@ TILE_FLOORPLAN_INPUTS = $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)
 	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pdn_check.tcl $(TILE_COMMON)/scan.tcl
 TILE_GLOBAL_PLACE_INPUTS = $(TILE_SETTINGS) $(TILE_FLOW)/scan_stitch.tcl $(TILE_COMMON)/scan.tcl
 TILE_PLACE_INPUTS = $(TILE_SETTINGS)
+TILE_BACKEND_SETTINGS = $(TILE_SETTINGS) $(TILE_FLOW)/backend.mk $(TILE_ROOT)/constraints/enc_tile.func.sdc
+TILE_CTS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/clock_gates.tcl $(TILE_FLOW)/cts.tcl
+TILE_GLOBAL_ROUTE_INPUTS = $(TILE_BACKEND_SETTINGS)
+TILE_ROUTE_INPUTS = $(TILE_BACKEND_SETTINGS)
+TILE_ECO_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/eco.tcl
+TILE_FINAL_INPUTS = $(TILE_BACKEND_SETTINGS)
+TILE_VIEWS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/views.sh
 
 TILE_SYNTH_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 TILE_FLOORPLAN_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-floorplan
 TILE_GLOBAL_PLACE_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 TILE_PLACE_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+TILE_CTS_COMMAND = $(TILE_BACKEND) do-4_1_cts do-4_cts
+TILE_GLOBAL_ROUTE_COMMAND = $(TILE_BACKEND) do-5_1_grt
+TILE_ROUTE_COMMAND = $(TILE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+TILE_ECO_COMMAND = $(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The final report reads 6_1_fill.odb, which stands for the database after the ECO
+# here, because the tile has no metal fill.
+TILE_FINAL_COMMAND = cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb && \
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/6_1_fill.sdc && \
+	$(TILE_BACKEND) do-6_final.sdc do-6_report do-gds
+TILE_VIEWS_COMMAND = $(TILE_FLOW)/views.sh $(TILE_BUILD)/views "$(TILE_BACKEND)"
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed. File dates play no part.
@@ -54,7 +74,8 @@ define tile_stage
 	echo "enc_tile $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(TILE_STAMPS)/times.txt
 endef
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-early tile-check tile-ci tile-picture tile-timing
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-eco \
+	tile-final tile-views tile-clock tile-early tile-check tile-ci tile-picture tile-timing
 
 tile-synth:
 	$(call tile_stage,synth,$(TILE_SYNTH_INPUTS),,$(TILE_RESULTS)/1_synth.odb,$(TILE_SYNTH_COMMAND))
@@ -67,6 +88,24 @@ tile-global-place: tile-floorplan
 
 tile-place: tile-global-place
 	$(call tile_stage,place,$(TILE_PLACE_INPUTS),global_place,$(TILE_RESULTS)/3_place.odb,$(TILE_PLACE_COMMAND))
+
+tile-cts: tile-place
+	$(call tile_stage,cts,$(TILE_CTS_INPUTS),place,$(TILE_RESULTS)/4_cts.odb,$(TILE_CTS_COMMAND))
+
+tile-global-route: tile-cts
+	$(call tile_stage,global_route,$(TILE_GLOBAL_ROUTE_INPUTS),cts,$(TILE_RESULTS)/5_1_grt.odb,$(TILE_GLOBAL_ROUTE_COMMAND))
+
+tile-route: tile-global-route
+	$(call tile_stage,route,$(TILE_ROUTE_INPUTS),global_route,$(TILE_RESULTS)/5_route.odb,$(TILE_ROUTE_COMMAND))
+
+tile-eco: tile-route
+	$(call tile_stage,eco,$(TILE_ECO_INPUTS),route,$(TILE_RESULTS)/5_4_eco.odb,$(TILE_ECO_COMMAND))
+
+tile-final: tile-eco
+	$(call tile_stage,final,$(TILE_FINAL_INPUTS),eco,$(TILE_RESULTS)/6_final.gds,$(TILE_FINAL_COMMAND))
+
+tile-views: tile-final
+	$(call tile_stage,views,$(TILE_VIEWS_INPUTS),final,$(TILE_BUILD)/views/enc_tile.lef,$(TILE_VIEWS_COMMAND))
 
 # checks of a placed database, the detailed one unless TILE_PLACED names another
 TILE_PLACED ?= $(TILE_RESULTS)/3_place.odb
@@ -85,6 +124,18 @@ tile-ci: tile-global-place
 tile-timing:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
 		TILE_TIMING_ODB=$(abspath $(TILE_PLACED)) TILE_TIMING_REPORT=$(TILE_REPORTS)/timing_report.txt
+
+# clock arrivals and slews, one corner a session
+TILE_CLOCK_ODB ?= $(TILE_RESULTS)/4_cts.odb
+
+tile-clock:
+	rm -f $(TILE_REPORTS)/clock_report.txt
+	for corner in slow typical fast; do \
+		$(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner \
+			TILE_CLOCK_ODB=$(abspath $(TILE_CLOCK_ODB)) TILE_CLOCK_REPORT=$(TILE_REPORTS)/clock_report.txt \
+			$(if $(TILE_CLOCK_SPEF),TILE_CLOCK_SPEF=$(abspath $(TILE_CLOCK_SPEF))) >/dev/null || exit 1; \
+	done
+	cat $(TILE_REPORTS)/clock_report.txt
 
 tile-picture:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \

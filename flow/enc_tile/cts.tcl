@@ -1,8 +1,11 @@
-# Port budgets follow the built tree, so the SDC is read again once the tree exists and
-# timing is repaired here instead of inside the clock tree step.
+# Port budgets count from the mean arrival at the registers, so the SDC is read again
+# once the tree exists and timing is repaired here rather than inside the tree step.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@
 
 Brambling-ENC is the echo and NEXT canceller of one lane of a quad-port 10GBASE-T
 PHY, hardened on ASAP7 at 1.0625 GHz (941 ps at the SS corner). It is built from 16
-instances of the hardened tile `enc_tile` (40 taps of a transposed adaptive FIR
+instances of the hardened tile `enc_tile` (32 taps of a transposed adaptive FIR
 each) and the top level `enc_lane`, which broadcasts symbols and errors, sums the
 four filters, subtracts the sum from the received sample and holds the APB
 register file.

@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all vectors model-test bench bench-tile bench-lane mutants fourstate gating ci signoff clean
+.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate gating ci signoff clean
 
 all: bench
 
@@ -24,6 +24,10 @@ bench-tile:
 
 bench-lane:
 	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench --out build/signoff/bench_enc_lane
+
+coverage:
+	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only coverage --out build/signoff/coverage_enc_tile
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --only coverage --out build/signoff/coverage_enc_lane
 
 mutants:
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_tile
@@ -44,7 +48,7 @@ gating:
 -include flow/enc_tile.mk
 -include flow/enc_lane.mk
 
-ci: model-test bench mutants fourstate tile-ci lane-ci gating
+ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating
 
 clean:
 	rm -rf build/*

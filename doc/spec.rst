@@ -256,8 +256,10 @@ Configuration distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core keeps an image of the configuration registers (ENABLE, FIRST, PAIR,
-STEP, LOOP_DELAY, FREEZE), loaded in one cycle by an apply. From the image it
-drives each tile's configuration inputs combinationally::
+STEP, LOOP_DELAY, FREEZE), loaded in one cycle by an apply. Each tile's
+configuration inputs are these functions of the image. The image holds the
+effective enables and the one-hot step themselves, computed from the register
+file as it loads, so that no long chain lies between the image and the tiles::
 
     eff(i)        = ENABLE(i) & (FIRST(i) | eff(i-1)),   eff(-1) = 0
     cfg_enable(i) = eff(i)

@@ -67,9 +67,24 @@ module enc_core_ctrl #(
     apply_ack <= (apply_load | (apply_ack & apply_sync)) & !rtop;
   end
 
+  // effective enable of a map
+  function automatic logic [15:0] effective_enable(logic [15:0] enable, logic [15:0] first);
+    logic chain;
+    chain = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      chain = enable[i] & (first[i] | chain);
+      effective_enable[i] = chain;
+    end
+  endfunction
+
+  localparam logic [15:0] MAP_EFFECTIVE = effective_enable(MAP_ENABLE, MAP_FIRST);
+
   // configuration image
+  // The image holds the effective enables, computed from the register file as it
+  // loads, because the 16-deep chain behind the image missed the tile inputs by
+  // about 100 ps at placement.
   logic        image_clk;
-  logic [15:0] image_enable;
+  logic [15:0] image_effective;
   logic [15:0] image_first;
   logic [31:0] image_pair;
   logic [13:0] image_step;
@@ -86,14 +101,14 @@ module enc_core_ctrl #(
   // the pclk registers are read directly, since the pending apply keeps them stable
   always_ff @(posedge image_clk) begin
     if (rtop) begin
-      image_enable <= MAP_ENABLE;
+      image_effective <= MAP_EFFECTIVE;
       image_first <= MAP_FIRST;
       image_pair <= MAP_PAIR;
       image_step <= 14'd1;
       image_loop_delay <= '0;
       image_freeze <= 1'b1;
     end else begin
-      image_enable <= apb_enable;
+      image_effective <= effective_enable(apb_enable, apb_first);
       image_first <= apb_first;
       image_pair <= apb_pair;
       image_step <= 14'd1 << apb_step;
@@ -103,24 +118,13 @@ module enc_core_ctrl #(
   end
 
   // tile configuration
-  logic [15:0] effective;
-
-  always_comb begin
-    logic chain;
-    chain = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      chain = image_enable[i] & (image_first[i] | chain);
-      effective[i] = chain;
-    end
-  end
-
-  assign cfg_enable = effective;
+  assign cfg_enable = image_effective;
   assign cfg_first = image_first;
-  assign cfg_last = {1'b1, image_first[15:1] | ~effective[15:1]};
+  assign cfg_last = {1'b1, image_first[15:1] | ~image_effective[15:1]};
   assign cfg_pair = image_pair;
   assign cfg_step = image_step;
   assign cfg_freeze = image_freeze;
-  assign sum_mask = effective & image_first;
+  assign sum_mask = image_effective & image_first;
 
   // the loop-delay line registers its read index, so it gets the delay one cycle early
   always_comb begin

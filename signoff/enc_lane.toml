@@ -1,7 +1,49 @@
 include = "signoff/enc_lane.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
-synth = "build/enc_lane/results/1_synth.v"
+synth = "build/enc_lane/results/1_2_yosys.v"
 odb = "build/enc_lane/results/6_final.odb"
 gds = "build/enc_lane/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enc_lane.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "enc_tile"
+lef = "build/enc_lane/tile/enc_tile.lef"
+lib = { slow = "build/enc_lane/tile/enc_tile_slow.lib", typical = "build/enc_lane/tile/enc_tile_typ.lib", fast = "build/enc_lane/tile/enc_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplanning and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.apply_req", "u_apb_regs.coef_req", "u_core_ctrl.apply_ack", "u_core_ctrl.coef_ack", "rtop"]
+reason = "four-phase requests and acknowledges and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.tile_enable", "u_apb_regs.tile_first", "u_apb_regs.tile_pair", "u_apb_regs.step", "u_apb_regs.loop_delay", "u_apb_regs.freeze", "u_apb_regs.coef_tile", "u_apb_regs.coef_tap", "u_apb_regs.coef_wdata", "u_apb_regs.coef_write", "u_core_ctrl.core_rdata"]
+reason = "held by the four-phase handshake while the other domain samples them after its synchronized request or acknowledge"

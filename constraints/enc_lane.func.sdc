@@ -1,0 +1,56 @@
+# clocks
+create_clock -name clk_core -period 941 [get_ports clk_core]
+create_clock -name pclk -period 8000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# scan_en and test_mode are tied low by the tester in functional mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk_core streams
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 380 [get_ports tx_sym*]
+set_input_delay {*}$core_outside -min 0 [get_ports tx_sym*]
+set_input_delay {*}$core_outside -max 470 [get_ports rx_sample*]
+set_input_delay {*}$core_outside -min 0 [get_ports rx_sample*]
+set_input_delay {*}$core_outside -max 510 [get_ports err_*]
+set_input_delay {*}$core_outside -min 0 [get_ports err_*]
+set_output_delay {*}$core_outside -max 420 [get_ports out_sample*]
+set_output_delay {*}$core_outside -min 0 [get_ports out_sample*]
+
+# apb
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set_input_delay {*}$apb_outside -max 3200 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 3200 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# asynchronous resets
+# both resets are asserted asynchronously and released through synchronizers, so only the wire is bounded
+set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n presetn}]
+set_false_path -hold -from [get_ports {rst_core_n presetn}] ;# no hold check on an asynchronous reset
+
+# clock crossings
+# Only requests, acknowledges and core-ready pass through synchronizers. The configuration
+# image, coefficient command and read data are sampled directly while the four-phase handshake
+# holds them, which is at least two destination cycles. One clk_core period bounds every
+# crossing wire so that the data always settles before the synchronized request is seen.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core] ;# bounded above, no hold across unrelated clocks
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to [get_clocks pclk] ;# same handshake toward pclk
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk] ;# bounded above, no hold across unrelated clocks

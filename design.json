@@ -67,7 +67,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/enc_model.py",
-  "macros": [],
+  "macros": [
+    "enc_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/enc_lane/config.mk",

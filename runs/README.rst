@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is read at SS with the
+5% derates and the setup uncertainty of 28 ps, hold at FF with 8 ps. Figures before
+clock tree synthesis use ideal clocks. The records beside this file give the tool
+lines, the diagnosis and the fix of each deciding run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - T1
+     - ``enc_tile``, 40 taps
+     - synthesis, global placement
+     - -6.9
+     - -6.9
+     - -11.0 (ideal)
+     - not routed
+     - not run
+     - 4,707 um2, 40,429 cells
+     - ``enc_tile/place_941ps.rst``
+   * - T2
+     - ``enc_tile``, 32 taps
+     - detailed placement
+     - -4.4
+     - -8.7
+     - -11.5 (ideal)
+     - not routed
+     - not run
+     - 3,777 um2, 32,444 cells
+     - ``enc_tile/place_941ps.rst``
+   * - T3
+     - ``enc_tile``, Booth operand
+     - clock tree
+     - +9.4
+     - 0
+     - +9.9
+     - not routed
+     - not run
+     - 3,621 um2, 29,590 cells
+     - ``enc_tile/cts_941ps.rst``
+   * - L1
+     - ``enc_lane``
+     - detailed placement
+     - -97.7
+     - not kept
+     - -45.4 (ideal)
+     - not routed
+     - not run
+     - outline 507.3 x 273.2 um
+     - ``enc_lane/place_941ps.rst``
+   * - L2
+     - ``enc_lane``, image holds effective enables
+     - detailed placement
+     - -2.8
+     - -4.3
+     - -56.1 (ideal)
+     - not routed
+     - not run
+     - outline 507.3 x 273.2 um
+     - ``enc_lane/place_941ps.rst``

@@ -42,7 +42,6 @@ namespace eval lane {
   }
 }
 
-# Rows stop two sites and two rows inside the die, so that the outer rails and their vias stay inside it.
 if {[info exists ::argv0] && $::argv0 eq [info script]} {
   set um [expr {1 / 1000.0}]
   switch [lindex $::argv 0] {
@@ -50,6 +49,7 @@ if {[info exists ::argv0] && $::argv0 eq [info script]} {
       puts [format "0 0 %.3f %.3f" [expr {$lane::die_width * $um}] [expr {$lane::die_height * $um}]]
     }
     core {
+      # Rows stop two sites and two rows inside the die, so that the outer rails and their vias stay inside it.
       puts [format "0.108 0.540 %.3f %.3f" [expr {($lane::die_width - 108) * $um}] [expr {($lane::die_height - 540) * $um}]]
     }
     default {

@@ -9,8 +9,8 @@ derates and the uncertainty of the specification, ideal clocks (``make lane-timi
 Floorplan
 ---------
 
-``flow/enc_lane/outline.tcl`` derives the outline from the tile LEF (55.512 x 124.200
-um). Columns are pitched at the tile width plus 10 um rounded up to the 0.432 um
+``flow/enc_lane/outline.tcl`` derives the outline from the tile LEF (50.760 x 122.040
+um, the tile rebuilt with the Booth operand register). Columns are pitched at the tile width plus 10 um rounded up to the 0.432 um
 grid, rows are placed 4.32 um from the die edges with a 20 um middle channel, and the
 strips are 15 um wide.
 

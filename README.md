@@ -56,4 +56,5 @@ is not part of this repository), Yosys, OpenROAD with OpenROAD-flow-scripts in
 - `doc/verification.rst`: verification plan and vector format
 - `doc/design_review.rst`: review table
 - `doc/checks.rst`: the project's own checks
+- `doc/integration.rst`: integration notes
 - `runs/`: run table, records and layout pictures

@@ -17,7 +17,13 @@ if {![info exists ::env(TILE_SCAN_EN_FREE)]} {
 }
 
 # port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The tile's timing views are written with no driver on the clock, because
+# write_timing_model would add its delay to every arc of the model.
+set driven [all_inputs]
+if {[info exists ::env(TILE_VIEWS)]} {
+  set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

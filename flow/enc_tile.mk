@@ -37,9 +37,9 @@ TILE_BACKEND_SETTINGS = $(TILE_SETTINGS) $(TILE_FLOW)/backend.mk $(TILE_ROOT)/co
 TILE_CTS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/clock_gates.tcl $(TILE_FLOW)/cts.tcl
 TILE_GLOBAL_ROUTE_INPUTS = $(TILE_BACKEND_SETTINGS)
 TILE_ROUTE_INPUTS = $(TILE_BACKEND_SETTINGS)
-TILE_ECO_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/eco.tcl
+TILE_ECO_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/extract.tcl $(TILE_FLOW)/eco.tcl
 TILE_FINAL_INPUTS = $(TILE_BACKEND_SETTINGS)
-TILE_VIEWS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/views.sh
+TILE_VIEWS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/views.tcl
 
 TILE_SYNTH_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 TILE_FLOORPLAN_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-floorplan
@@ -48,14 +48,21 @@ TILE_PLACE_COMMAND = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-3_4_place
 TILE_CTS_COMMAND = $(TILE_BACKEND) do-4_1_cts do-4_cts
 TILE_GLOBAL_ROUTE_COMMAND = $(TILE_BACKEND) do-5_1_grt
 TILE_ROUTE_COMMAND = $(TILE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-TILE_ECO_COMMAND = $(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+TILE_ECO_COMMAND = $(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	$(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The final report reads 6_1_fill.odb, which stands for the database after the ECO
 # here, because the tile has no metal fill.
 TILE_FINAL_COMMAND = cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb && \
 	cp $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/6_1_fill.sdc && \
 	$(TILE_BACKEND) do-6_final.sdc do-6_report do-gds
-TILE_VIEWS_COMMAND = $(TILE_FLOW)/views.sh $(TILE_BUILD)/views "$(TILE_BACKEND)"
+
+# Each timing view is written in a session of its own, because with several corners
+# loaded every view gets the slow corner's clock to output.
+TILE_VIEWS_COMMAND = for corner in slow typical fast; do \
+		$(TILE_BACKEND) run RUN_SCRIPT=$(TILE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner TILE_VIEWS_DIR=$(TILE_BUILD)/views || exit 1; \
+	done
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed. File dates play no part.
@@ -123,7 +130,8 @@ tile-ci: tile-global-place
 
 tile-timing:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
-		TILE_TIMING_ODB=$(abspath $(TILE_PLACED)) TILE_TIMING_REPORT=$(TILE_REPORTS)/timing_report.txt
+		TILE_TIMING_ODB=$(abspath $(TILE_PLACED)) TILE_TIMING_REPORT=$(TILE_REPORTS)/timing_report.txt \
+		$(if $(TILE_TIMING_SPEF),TILE_TIMING_SPEF=$(abspath $(TILE_TIMING_SPEF)))
 
 # clock arrivals and slews, one corner a session
 TILE_CLOCK_ODB ?= $(TILE_RESULTS)/4_cts.odb
@@ -137,8 +145,11 @@ tile-clock:
 	done
 	cat $(TILE_REPORTS)/clock_report.txt
 
+# the picture of the placed tile, or of another database with its own name
+TILE_PICTURE ?= enc_tile_place
+
 tile-picture:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
-		TILE_PICTURE_ODB=$(abspath $(TILE_PLACED)) TILE_PICTURE_SHAPES=$(TILE_REPORTS)/enc_tile_place.shapes
-	klayout -zz -r $(TILE_FLOW)/picture.py -rd shapes=$(TILE_REPORTS)/enc_tile_place.shapes \
-		-rd png=$(TILE_REPORTS)/enc_tile_place.png
+		TILE_PICTURE_ODB=$(abspath $(TILE_PLACED)) TILE_PICTURE_SHAPES=$(TILE_REPORTS)/$(TILE_PICTURE).shapes
+	klayout -zz -r $(TILE_FLOW)/picture.py -rd shapes=$(TILE_REPORTS)/$(TILE_PICTURE).shapes \
+		-rd png=$(TILE_REPORTS)/$(TILE_PICTURE).png

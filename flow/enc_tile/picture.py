@@ -5,7 +5,7 @@ import klayout.lay as lay
 colours = {
     "outline": 0xffffff, "physical": 0x505050, "control": 0xb0b0b0, "history": 0xffffff,
     "group0": 0xe6194b, "group1": 0x3cb44b, "group2": 0x4363d8, "group3": 0xf58231,
-    "group4": 0x911eb4, "group5": 0x42d4f4, "M5": 0xffe119, "M6": 0xf032e6, "pin": 0x00ff00,
+    "group4": 0x911eb4, "group5": 0x42d4f4, "clock": 0x00ffff, "gate": 0xff80c0, "M5": 0xffe119, "M6": 0xf032e6, "pin": 0x00ff00,
 }
 
 layout = db.Layout()

@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] ne "CORE"} {
     set kind physical
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set kind gate
+  } elseif {[regexp {^(clkbuf|delaybuf)} $name]} {
+    set kind clock
   } elseif {[regexp {^g_group\\?\[(\d+)} $name -> group]} {
     set kind group$group
   } elseif {[string match u_history/* $name]} {

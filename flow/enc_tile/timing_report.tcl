@@ -3,8 +3,16 @@ load_design [file tail $::env(TILE_TIMING_ODB)] 2_floorplan.sdc
 
 # Timing is reported in the functional mode as sign-off reads it, with scan_en held low.
 unset -nocomplain ::env(TILE_SCAN_EN_FREE)
-read_sdc $::env(TILE_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(TILE_TIMING_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TILE_TIMING_SPEF)
+  }
+} else {
+  read_sdc $::env(TILE_SDC)
+  estimate_parasitics -placement
+}
 
 set report [open $::env(TILE_TIMING_REPORT) w]
 proc line {text} {

@@ -41,14 +41,54 @@ lines, the diagnosis and the fix of each deciding run.
      - ``enc_tile/place_941ps.rst``
    * - T3
      - ``enc_tile``, Booth operand
-     - clock tree
+     - detailed placement
+     - +27.4
+     - 0
+     - -11.2 (ideal)
+     - not routed
+     - not run
+     - 3,503 um2, 28,726 cells
+     - ``enc_tile/cts_941ps.rst``
+   * - T4
+     - ``enc_tile``
+     - clock tree, repaired
      - +9.4
      - 0
-     - +9.9
+     - +9.9 (flow)
      - not routed
      - not run
      - 3,621 um2, 29,590 cells
      - ``enc_tile/cts_941ps.rst``
+   * - T5
+     - ``enc_tile``
+     - global route, repaired
+     - +0.3
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 3,624 um2, 29,626 cells
+     - ``enc_tile/route_941ps.rst``
+   * - T6
+     - ``enc_tile``
+     - routed, first full sign-off
+     - +11.2
+     - 0
+     - +3.1
+     - 0
+     - 12,964 (router 9,450)
+     - 3,584.6 um2, 28,274 cells
+     - ``enc_tile/signoff_941ps.rst``
+   * - T7
+     - ``enc_tile``
+     - ECO, second full sign-off
+     - +11.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,585.2 um2, 28,282 cells
+     - ``enc_tile/signoff_941ps.rst``
    * - L1
      - ``enc_lane``
      - detailed placement

@@ -194,3 +194,140 @@ Not covered
   enable is tied high still counts as gated.
 * The SLVT share is a share of cells, not of area or leakage. Power figures are
   measured by the sign-off tool.
+
+Scan shift check
+----------------
+
+Every flip-flop of the tile is an SDFH cell, whose only output is ``QN``, so each
+stage of a chain inverts the bit it passes on. A chain of ``n`` stages must
+therefore deliver at ``scan_out`` the bit taken from ``scan_in`` exactly ``n``
+shifts earlier, inverted when ``n`` is odd. ``scripts/scan_shift.sh`` checks this
+on a netlist in two steps.
+
+``tests/scan/trace_chains.py`` first walks back from each ``scan_out`` bit through
+buffers, inverters and the ``SI`` pins of SDFH cells until it reaches a ``scan_in``
+bit, and counts the stages and inversions on the way. The walk goes down into
+instances of modules defined in the netlists it reads, so a lane netlist is traced
+through its 16 tiles. A chain that ends on a constant, a tie cell, another port, a
+logic cell, an undriven net or a loop, or that has no stage, is reported as
+``chain N not connected``. The trace also fails when an SDFH cell is on no chain or
+on two, and when the netlist contains any flip-flop other than SDFH. The
+``DFFASRHQN`` cells of the reset synchronizers are the one exception.
+
+The testbench ``tests/scan/tb_scan_shift.sv`` then simulates the netlist in Icarus
+Verilog with the kit's cell models. ``scan_en`` and ``test_mode`` are held at 1,
+and ``clk_core`` and ``pclk`` run in phase at 10 ns. The clock is held low for
+20 ns before the first edge, so every ICG latch has taken its test enable. Each
+chain is fed its own pseudo-random sequence of ``2 * L + 32`` bits, where ``L`` is
+the longest traced chain. After its first ``n`` shifts, every sample of a chain's
+output must be known and equal to the expected bit. The testbench also searches,
+without using the trace, for the smallest delay and polarity that explain the
+whole output of each chain, and fails when they differ from the traced ones.
+
+Running
+~~~~~~~
+
+::
+
+    scripts/scan_shift.sh build/enc_tile/results/6_final.v 8
+    scripts/scan_shift.sh build/enc_tile/views/enc_tile.v 8
+    scripts/scan_shift.sh build/enc_lane/results/1_2_yosys.v 9 [--tile-netlist FILE]
+
+The arguments are a Verilog netlist and its number of chains, which must equal the
+width of ``scan_in`` and ``scan_out``. The level follows from the module that the
+netlist defines. A lane netlist takes its tile from ``--tile-netlist``, or else
+from ``build/enc_tile/results/6_final.v`` when that file exists and from
+``build/enc_tile/views/enc_tile.v`` otherwise. An odb must first be written out as
+Verilog.
+
+The cell models are copied into ``build/checks/scan/cells/`` (or under
+``$CHECKS_BUILD``) with the suffix renamed for ``_L``, ``_R`` and ``_SL``, as for
+the four-state check. In these copies the ``Q`` and ``QN`` outputs of the
+sequential cells have a 10 ps delay. The clock trees of the routed netlist have
+zero delay, and the delay keeps a flip-flop from seeing the new value of the one
+before it at the same edge. The trace and simulation logs are kept in
+``build/checks/scan/LEVEL/``. The simulation is not run when the trace fails. A
+tile run takes about 35 s.
+
+Results
+~~~~~~~
+
+The routed tile (``6_final.v``, the same file as ``views/enc_tile.v``) passes.
+Its 1,755 SDFH cells are all on the eight chains, and no chain contains an
+inverter, so the polarity follows the parity of the length.
+
+=====  ======  ===========  ========
+chain  stages  scan_out     measured
+=====  ======  ===========  ========
+0      219     inverted     219
+1      219     inverted     219
+2      220     true         220
+3      219     inverted     219
+4      219     inverted     219
+5      220     true         220
+6      219     inverted     219
+7      220     true         220
+=====  ======  ===========  ========
+
+::
+
+    chain 7 traced 220 measured 220 inverted 0 unknown 0 mismatches 0
+    SCAN PASS 8 chains, 472 shifts
+
+The lane's chains are not stitched yet. The synthesized lane
+(``1_2_yosys.v``) drives every ``scan_out`` bit from a tie cell through a buffer,
+its own registers are still ``DFFHQNx1``, and the ``scan_in`` of every tile is tied
+low. The check fails on it without simulating:
+
+::
+
+    scan cells 28080 on chains 0
+    SCAN FAIL chain 0 not connected: tied to 0 by TIELOx1_ASAP7_75t_L _14240_
+    ...
+    SCAN FAIL chain 8 not connected: tied to 0 by TIELOx1_ASAP7_75t_L _14240_
+    SCAN FAIL 1720 flip-flops are not scan cells (DFFHQNx1_ASAP7_75t_L 1720)
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each bad input below is a copy of the routed tile netlist changed in one place.
+All runs ended with a non-zero status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - ``SI`` pins of two SDFH cells of chain 3 swapped (stages 51 and 121
+       counted from ``scan_out``)
+     - chain 3 traced with 149 stages, ``SCAN FAIL 70 scan cells are on no
+       chain``
+   * - ``scan_out[5]`` assigned ``1'b0``
+     - ``SCAN FAIL chain 5 not connected: tied to 0``
+   * - ``scan_out[0]`` assigned ``scan_in[0]``
+     - ``SCAN FAIL chain 0 not connected: length 0, scan_out[0] comes straight
+       from scan_in[0]``
+   * - ``SE`` of one SDFH cell of chain 6 tied to ``1'b0``
+     - trace passes, simulation finds 128 mismatches and 8 unknown samples on
+       chain 6 and no delay that explains it, ``SCAN FAIL chain 6 does not
+       shift over 219 stages``
+
+A missing netlist ends with ``SCAN FAIL cannot read netlist``, and the tile run
+with 9 chains ends with ``SCAN FAIL enc_tile has no scan_in[8:0]``.
+
+Not covered
+~~~~~~~~~~~
+
+* Only shift is checked. Capture with ``scan_en`` low, the test patterns and the
+  order of the cells along a chain are not.
+* The cells have no delay apart from the 10 ps on flip-flop outputs, and Icarus
+  does not run the timing checks of the models. Hold on the chain paths is left to
+  the timing reports.
+* The clock of each chain is not traced, so a chain that mixes ``clk_core`` and
+  ``pclk`` cells would pass when both clocks run in phase, as they do here.
+* The rule that no chain ends on a synchronizer's first stage is not checked.
+* No stitched lane netlist exists yet, so the lane has only been run to the
+  failure above. The lane testbench was compiled with the synthesized lane and
+  the routed tile and run once by hand with a header of four stages for each
+  chain. Every chain failed with mismatches, because every ``scan_out`` is 0.

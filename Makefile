@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate gating ci signoff clean
+.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci signoff clean
 
 all: bench
 
@@ -40,6 +40,10 @@ fourstate:
 
 TILE_NETLIST ?= build/enc_tile/results/1_2_yosys.v
 LANE_NETLIST ?= build/enc_lane/results/1_2_yosys.v
+
+scan:
+	bash scripts/scan_shift.sh build/enc_tile/results/6_final.v 8
+	bash scripts/scan_shift.sh build/enc_lane/results/6_final.v 9 --tile-netlist build/enc_tile/results/6_final.v
 
 gating:
 	$(PYTHON) scripts/gating_share.py $(TILE_NETLIST)

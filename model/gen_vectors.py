@@ -523,7 +523,7 @@ class ResetBoth(Scenario):
 
 
 class Coef(Scenario):
-    rows = 3500
+    rows = 12480
 
     def __init__(self, seed):
         super().__init__(seed)
@@ -607,6 +607,46 @@ class Coef(Scenario):
         yield from configure(dict(freeze=0))
         yield from idle(10)
         yield from coef_command(15, 0)
+
+        # every tile while adapting
+        yield from self.sweep()
+
+    def sweep_values(self):
+        rng = np.random.default_rng(self.seed + 7)
+        values = [0x2AAAA, 0x15555, 0x33333, 0x0CCCC, 0x38E38, 0x071C7]
+        while len(values) < 16:
+            value = int(rng.integers(0, 1 << 18))
+            if 7 <= bin(value).count("1") <= 11 and value not in values:
+                values.append(value)
+        return values
+
+    def sweep(self):
+        groups = TAPS // 8
+        previous = None
+        for index, value in enumerate(self.sweep_values()):
+            tile = 5 * index % 16
+            group = tile % groups
+            position = (5 * tile + tile // 8) % 8
+            yield from coef_command(tile, 8 * group + position, value)
+            yield from write(REG_COEF_CMD, GO, 0)
+            yield from poll(REG_COEF_CMD, 1 << 8, 0)
+            yield from read(REG_COEF_RDATA, 0)
+            yield from coef_command(tile, 8 * group + (position + 3) % 8)
+            yield from coef_command(tile, 8 * ((group + 2) % groups) + (position + 5) % 8)
+            if previous is not None:
+                yield from self.revisit(*previous)
+            previous = tile, group, position, value
+        yield from self.revisit(*previous)
+
+    def revisit(self, tile, group, position, value):
+        groups = TAPS // 8
+        yield from coef_command(tile, 8 * ((group + 1) % groups) + (position + 2) % 8, ~value)
+
+        # the next write takes the same data from COEF_WDATA
+        tap = 8 * ((group + 3) % groups) + (position + 6) % 8
+        yield from write(REG_COEF_ADDR, tile | (tap << 8), 0)
+        yield from write(REG_COEF_CMD, GO | WRITE, 0)
+        yield from poll(REG_COEF_CMD, 1 << 8, 0)
 
 
 class Config(Scenario):

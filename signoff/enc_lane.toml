@@ -23,8 +23,10 @@ output_pct = [0, 40]
 
 [[macro]]
 name = "enc_tile"
-lef = "build/enc_lane/tile/enc_tile.lef"
-lib = { slow = "build/enc_lane/tile/enc_tile_slow.lib", typical = "build/enc_lane/tile/enc_tile_typ.lib", fast = "build/enc_lane/tile/enc_tile_fast.lib" }
+lef = "build/enc_tile/views/enc_tile.lef"
+gds = "build/enc_tile/results/6_final.gds"
+lib = { slow = "build/enc_tile/views/enc_tile_slow.lib", typical = "build/enc_tile/views/enc_tile_typical.lib", fast = "build/enc_tile/views/enc_tile_fast.lib" }
+report = "build/signoff/enc_tile_record/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,10 +5,11 @@ export DESIGN_NICKNAME = enc_lane
 LANE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export LANE_FLOW := $(LANE_ROOT)/flow/enc_lane
 
-# tile views, written into the build folder by lane-tile-views
-export TILE_LEF ?= $(WORK_HOME)/tile/enc_tile.lef
-TILE_SLOW_LIB ?= $(WORK_HOME)/tile/enc_tile_slow.lib
-TILE_FAST_LIB ?= $(WORK_HOME)/tile/enc_tile_fast.lib
+# views of the routed tile
+TILE_VIEWS = $(LANE_ROOT)/build/enc_tile/views
+export TILE_LEF = $(TILE_VIEWS)/enc_tile.lef
+TILE_SLOW_LIB = $(TILE_VIEWS)/enc_tile_slow.lib
+TILE_FAST_LIB = $(TILE_VIEWS)/enc_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
@@ -16,6 +17,7 @@ export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(LANE_FLOW)/setup.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 

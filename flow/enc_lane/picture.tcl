@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(LANE_PICTURE_STAGE).odb
 set block [ord::get_db_block]
 
 # boxes by kind, in database units
@@ -10,6 +10,9 @@ puts $stream "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
   if {$name eq "enc_tile"} {
     set kind tile
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {

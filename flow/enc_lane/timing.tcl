@@ -1,6 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LANE_TIMING_STAGE).odb $::env(LANE_TIMING_STAGE).sdc
-estimate_parasitics -placement
+
+# parasitics by stage
+# The stage's SDC was written after the tree, with the port budgets already taken from it.
+if {[regexp {^[34]_} $::env(LANE_TIMING_STAGE)]} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(LANE_TIMING_STAGE).spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 
 set report [open $::env(LANE_TIMING_REPORT) w]
 foreach corner {slow fast} {

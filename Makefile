@@ -54,5 +54,13 @@ gating:
 
 ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating
 
+# every level from a clean checkout to GDS, then sign-off and the own checks
+signoff:
+	$(MAKE) tile-views
+	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --out build/signoff/enc_tile_record
+	$(MAKE) lane-final
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --out build/signoff/enc_lane_full
+	$(MAKE) fourstate scan gating TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v
+
 clean:
 	rm -rf build/*

@@ -109,3 +109,33 @@ lines, the diagnosis and the fix of each deciding run.
      - not run
      - outline 507.3 x 273.2 um
      - ``enc_lane/place_941ps.rst``
+   * - L3
+     - ``enc_lane``, routed tile views
+     - detailed placement
+     - -3.5
+     - -3.5
+     - -4.0 (ideal)
+     - not routed
+     - not run
+     - 100,530 um2, 73%
+     - ``enc_lane/route_941ps.rst``
+   * - L4
+     - ``enc_lane``
+     - clock tree
+     - +0.2
+     - 0
+     - +15.0
+     - not routed
+     - not run
+     - 100,694 um2, 73%
+     - ``enc_lane/route_941ps.rst``
+   * - L5
+     - ``enc_lane``
+     - routed, GDS
+     - +2.1
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 0 router violations, sign-off DRC not run
+     - 100,733 um2, 73%
+     - ``enc_lane/route_941ps.rst``

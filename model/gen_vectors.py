@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from enc_model import (  # noqa: E402
     CORE_PERIOD_PS, COEF_MAX, COEF_MIN, INPUT_DELAY_PS, LaneRun, Lane, REG_APPLY, REG_COEF_ADDR,
     REG_COEF_CMD, REG_COEF_RDATA, REG_COEF_WDATA, REG_FREEZE, REG_LOOP_DELAY, REG_STATUS, REG_STEP,
-    REG_TILE_ENABLE, REG_TILE_FIRST, REG_TILE_PAIR, RESET_ENABLE, RESET_FIRST, RESET_PAIR, TAPS, TileRun,
+    REG_TILE_ENABLE, REG_TILE_FIRST, REG_TILE_PAIR, RESET_ENABLE, RESET_FIRST, RESET_PAIR, TAPS, TILES, TileRun,
     apb_word, core_edge_time, core_word, one_hot, pclk_edge_time, tile_word, to_signed,
 )
 
@@ -164,6 +164,13 @@ def coef_command(tile, tap, value=None, wait_done=True):
             data = yield from read(REG_COEF_RDATA, 0)
             return to_signed(data, 32)
     return None
+
+
+def coef_read_again():
+    yield from write(REG_COEF_CMD, GO, 0)
+    yield from poll(REG_COEF_CMD, 1 << 8, 0)
+    data = yield from read(REG_COEF_RDATA, 0)
+    return to_signed(data, 32)
 
 
 def start():
@@ -523,7 +530,7 @@ class ResetBoth(Scenario):
 
 
 class Coef(Scenario):
-    rows = 12480
+    rows = 13800
 
     def __init__(self, seed):
         super().__init__(seed)
@@ -614,7 +621,7 @@ class Coef(Scenario):
     def sweep_values(self):
         rng = np.random.default_rng(self.seed + 7)
         values = [0x2AAAA, 0x15555, 0x33333, 0x0CCCC, 0x38E38, 0x071C7]
-        while len(values) < 16:
+        while len(values) < TILES:
             value = int(rng.integers(0, 1 << 18))
             if 7 <= bin(value).count("1") <= 11 and value not in values:
                 values.append(value)
@@ -624,15 +631,17 @@ class Coef(Scenario):
         groups = TAPS // 8
         previous = None
         for index, value in enumerate(self.sweep_values()):
-            tile = 5 * index % 16
+            tile = 5 * index % TILES
             group = tile % groups
             position = (5 * tile + tile // 8) % 8
+
+            # write, read back, read beside it
             yield from coef_command(tile, 8 * group + position, value)
-            yield from write(REG_COEF_CMD, GO, 0)
-            yield from poll(REG_COEF_CMD, 1 << 8, 0)
-            yield from read(REG_COEF_RDATA, 0)
+            yield from coef_read_again()
             yield from coef_command(tile, 8 * group + (position + 3) % 8)
             yield from coef_command(tile, 8 * ((group + 2) % groups) + (position + 5) % 8)
+
+            # previous tile again
             if previous is not None:
                 yield from self.revisit(*previous)
             previous = tile, group, position, value
@@ -647,6 +656,7 @@ class Coef(Scenario):
         yield from write(REG_COEF_ADDR, tile | (tap << 8), 0)
         yield from write(REG_COEF_CMD, GO | WRITE, 0)
         yield from poll(REG_COEF_CMD, 1 << 8, 0)
+        yield from coef_read_again()
 
 
 class Config(Scenario):

@@ -42,7 +42,7 @@ same day.
 | scan shift through every chain | all chains | tile 8 of 8; top chains not stitched | `make scan` |
 | four-state reset run | no unknown output | pass on RTL and synthesized netlists | `make fourstate` |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
-| mutants | 26 of 30, 14 of 20 control | tile 28/30, 19/20; lane 28/30, 20/20 | `make mutants` |
+| mutants | 26 of 30, 14 of 20 control | tile 28/30, 19/20; lane 27/30, 20/20 (second draw 26/30, 16/20) | `make mutants` |
 
 ## Use
 

@@ -31,7 +31,9 @@ foreach bterm [$block getBTerms] {
 }
 
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+# Hold is repaired to 8 ps here, because flat timing of the whole lane reads hold inside
+# a tile a few picoseconds worse than the tile alone.
+set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
 if {[llength $unbuffered] || $setup_miss || $hold_miss} {
   remove_fillers
   global_route -start_incremental
@@ -49,7 +51,7 @@ if {[llength $unbuffered] || $setup_miss || $hold_miss} {
     utl::info FLW 762 "buffered $name"
   }
   if {$setup_miss || $hold_miss} {
-    repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
   }
   detailed_placement
   check_placement -verbose

@@ -11,8 +11,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# scan_en and test_mode are tied low by the tester in functional mode.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are tied low by the tester in functional mode. The place and route
+# flow sets LANE_SCAN_EN_FREE to leave scan_en free, so that repair also fixes the hold of
+# the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,6 +36,19 @@ set_input_delay {*}$core_outside -min 0 [get_ports err_*]
 set_output_delay {*}$core_outside -max 420 [get_ports out_sample*]
 set_output_delay {*}$core_outside -min 0 [get_ports out_sample*]
 
+# scan ports
+# The chains are loaded and unloaded in shift mode only, so their ports get half a cycle
+# of clk_core here, enough to keep the last flop of each chain near its port. scan_en
+# is static in functional mode and only the flow times it, for the hold of the shift
+# paths, so it arrives with the clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 470 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
 # apb
 set apb_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
@@ -39,9 +57,16 @@ set_input_delay {*}$apb_outside -max 3200 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3200 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$apb_outside -max 3200 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max 3200 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # asynchronous resets
 # both resets are asserted asynchronously and released through synchronizers, so only the wire is bounded
+# The input delays only give each reset its clock, since the bound below ignores them.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}] ;# no hold check on an asynchronous reset
 

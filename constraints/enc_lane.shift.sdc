@@ -40,6 +40,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # asynchronous resets
 # both resets are asserted asynchronously and released through synchronizers, so only the wire is bounded
+# The input delays only give each reset its clock, since the bound below ignores them.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}] ;# no hold check on an asynchronous reset
 

@@ -24,13 +24,17 @@ LANE_TILE_FILES = $(addprefix $(TILE_VIEWS)/,enc_tile.lef enc_tile_slow.lib enc_
 
 # stage inputs
 LANE_RTL = $(addprefix $(LANE_ROOT)/,$(shell jq -r '.files[]' $(LANE_ROOT)/design.json))
-LANE_SETTINGS = $(LANE_FLOW)/config.mk $(LANE_FLOW)/setup.tcl $(LANE_ROOT)/constraints/enc_lane.func.sdc
+LANE_SETTINGS = $(LANE_FLOW)/config.mk $(LANE_FLOW)/setup.tcl $(LANE_ROOT)/constraints/enc_lane.func.sdc \
+	$(LANE_ROOT)/flow/common/checks.tcl
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_ROOT)/design.json $(LANE_SETTINGS) $(LANE_FLOW)/synth_keep.tcl $(LANE_TILE_FILES)
-LANE_FLOORPLAN_INPUTS = $(LANE_SETTINGS) $(addprefix $(LANE_FLOW)/,outline.tcl macros.tcl tapcell.tcl pdn.tcl)
-LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/place_repair.tcl
+LANE_FLOORPLAN_INPUTS = $(LANE_SETTINGS) $(addprefix $(LANE_FLOW)/,outline.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
+	$(LANE_ROOT)/flow/common/scan.tcl
+LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/place_repair.tcl $(LANE_FLOW)/scan_stitch.tcl \
+	$(LANE_ROOT)/flow/common/scan.tcl
 LANE_BACKEND_SETTINGS = $(LANE_SETTINGS) $(LANE_FLOW)/backend.mk
-LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl
-LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS)
+LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_trunk.tcl
+LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/route_layers.tcl
+LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl
 LANE_FINAL_INPUTS = $(LANE_BACKEND_SETTINGS)
 
 LANE_SYNTH_COMMAND = $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -38,7 +42,14 @@ LANE_FLOORPLAN_COMMAND = $(LANE_ORFS) do-floorplan
 LANE_PLACE_COMMAND = $(LANE_ORFS) do-place
 LANE_CTS_COMMAND = $(LANE_BACKEND) do-4_1_cts do-4_cts
 LANE_ROUTE_COMMAND = $(LANE_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-LANE_FINAL_COMMAND = $(LANE_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+LANE_ECO_COMMAND = $(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	$(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The final report reads 6_1_fill.odb, which stands for the database after the ECO
+# here, because the top has no metal fill.
+LANE_FINAL_COMMAND = cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/6_1_fill.odb && \
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc && \
+	$(LANE_BACKEND) do-6_final.sdc do-6_report do-gds
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed.
@@ -57,7 +68,7 @@ define lane_stage
 	echo "enc_lane $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LANE_STAMPS)/times.txt
 endef
 
-.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final \
 	lane-early lane-check lane-timing lane-clock lane-picture lane-ci
 
 # The tile's own flow brings its views up to date. LANE_TILE_TARGET= takes them as they
@@ -82,8 +93,11 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(call lane_stage,route,$(LANE_ROUTE_INPUTS),cts,$(LANE_RESULTS)/5_route.odb,$(LANE_ROUTE_COMMAND))
 
-lane-final: lane-route
-	$(call lane_stage,final,$(LANE_FINAL_INPUTS),route,$(LANE_RESULTS)/6_final.gds,$(LANE_FINAL_COMMAND))
+lane-eco: lane-route
+	$(call lane_stage,eco,$(LANE_ECO_INPUTS),route,$(LANE_RESULTS)/5_4_eco.odb,$(LANE_ECO_COMMAND))
+
+lane-final: lane-eco
+	$(call lane_stage,final,$(LANE_FINAL_INPUTS),eco,$(LANE_RESULTS)/6_final.gds,$(LANE_FINAL_COMMAND))
 
 lane-early: lane-place
 	cd $(LANE_ROOT) && signoff run signoff/enc_lane.toml --early $(LANE_RESULTS)/3_place.odb

@@ -4,6 +4,7 @@ export DESIGN_NICKNAME = enc_lane
 
 LANE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export LANE_FLOW := $(LANE_ROOT)/flow/enc_lane
+export FLOW_COMMON := $(LANE_ROOT)/flow/common
 
 # views of the routed tile
 TILE_VIEWS = $(LANE_ROOT)/build/enc_tile/views
@@ -47,11 +48,14 @@ export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(LANE_FLOW)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export LANE_SCAN_EN_FREE = 1
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 
 # routing

@@ -1,4 +1,4 @@
-include = "signoff/enc_lane.limits.toml"
+include = ["signoff/enc_lane.limits.toml", "signoff/enc_lane.bumps.toml"]
 design = "design.json"
 patience = 4
 

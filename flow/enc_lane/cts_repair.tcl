@@ -3,6 +3,98 @@
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
+
+# middle of the range of arrivals
+proc middle_arrival {pins} {
+  set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  expr {([lindex $times 0] + [lindex $times end]) / 2}
+}
+
+# the root buffer that a register's clock comes from
+proc root_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match clk_root_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  utl::error FLW 756 "no clock root found behind [$inst getName]"
+}
+
+# balance the trees
+# A tile's registers sit LANE_TILE_INSERTION after its clock pin on average. A root whose
+# registers come early gets small buffers in front of it, and when a root comes late the
+# tiles get another stage of the tree's own buffer in front of both branches. Each step
+# adds one buffer, until the middles of all ranges agree within LANE_CLOCK_TOLERANCE.
+set block [ord::get_db_block]
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == enc_tile"] -filter "name == clk_core"]
+set groups {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] getName] ne "enc_tile"} {
+    dict lappend groups [root_of $inst] $pin
+  }
+}
+set delay_master [[ord::get_db] findMaster $::env(LANE_CLOCK_DELAY_BUFFER)]
+set tree_master [[ord::get_db] findMaster $::env(LANE_CLOCK_BUFFER)]
+set tolerance $::env(LANE_CLOCK_TOLERANCE)
+for {set count 0} {$count < 40} {incr count} {
+  set tiles [expr {[middle_arrival $tile_pins] + $::env(LANE_TILE_INSERTION)}]
+  set latest -1e9
+  set early {}
+  set line [format "tile registers %.1f ps" $tiles]
+  dict for {root pins} $groups {
+    set middle [middle_arrival $pins]
+    append line [format ", %s %.1f ps" $root $middle]
+    set latest [expr {max($latest, $middle)}]
+    if {$middle < $tiles - $tolerance} {
+      lappend early $root
+    }
+  }
+  utl::info FLW 754 $line
+  if {$latest > $tiles + $tolerance} {
+    set loads [list [$block findInst clk_tile_2_0] [$block findInst clk_tile_2_1]]
+    set master $tree_master
+  } elseif {[llength $early]} {
+    set loads [list [$block findInst [lindex $early 0]]]
+    set master $delay_master
+  } else {
+    break
+  }
+
+  # one buffer beside the driver of the loads' input
+  set input [[[lindex $loads 0] findITerm A] getNet]
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  set name clk_delay_$count
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + ($count % 4 + 1) * [$master getHeight]}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  foreach load $loads {
+    [$load findITerm A] disconnect
+    [$load findITerm A] connect $output
+  }
+  global_connect
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 
 repair_timing_helper

@@ -1,0 +1,59 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
+# routing read it a few picoseconds better than extraction does.
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
+if {$setup_miss || $hold_miss} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # nets on new, resized or moved cells are routed again
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 761 "[dict size $nets] nets are routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

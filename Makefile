@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci signoff clean
+.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci signoff clean \
+	flat-timing clock-skew power-ratios
 
 all: bench
 
@@ -60,7 +61,20 @@ signoff:
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --out build/signoff/enc_tile_record
 	$(MAKE) lane-final
 	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --out build/signoff/enc_lane_full
-	$(MAKE) fourstate scan gating TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v
+	$(MAKE) -k fourstate scan gating flat-timing clock-skew power-ratios \
+		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v
 
 clean:
 	rm -rf build/*
+
+# flat timing of the lane and its 16 tiles, from sign-off's netlists and parasitics
+.PHONY: flat-timing clock-skew
+
+flat-timing:
+	status=0; for corner in slow fast; do bash scripts/flat_timing.sh timing --corner $$corner || status=1; done; exit $$status
+
+clock-skew:
+	bash scripts/flat_timing.sh skew
+
+power-ratios:
+	bash scripts/power_ratios.sh

@@ -331,3 +331,357 @@ Not covered
   failure above. The lane testbench was compiled with the synthesized lane and
   the routed tile and run once by hand with a header of four stages for each
   chain. Every chain failed with mismatches, because every ``scan_out`` is 0.
+
+Flat timing and clock skew
+--------------------------
+
+Sign-off times the lane with the tile as its Liberty view, so it sees neither the
+paths inside a tile nor the tile registers' clock arrival. ``scripts/flat_timing.sh``
+times the whole lane flat in OpenSTA (``sta``, two threads), one corner to a
+session. It reads the platform's Liberty files of the corner for LVT, RVT and SLVT
+(``WC``, ``TC`` or ``BC`` for slow, typical and fast), the tile netlist and the top
+netlist, and links ``enc_lane``. It then reads the top SPEF, the tile SPEF once
+for each ``enc_tile`` instance with ``read_spef -path``, and
+``constraints/enc_lane.func.sdc`` with ``clock_tree_built`` set, and propagates
+every clock. The SDC takes the mean clock arrival for its port budgets from every
+``clk_core`` register of the session, so in a flat run the tile registers count
+in it, unlike at sign-off.
+
+By default the inputs are the copies that sign-off writes:
+
+==========  ======================================================
+input       default
+==========  ======================================================
+tile        ``build/signoff/enc_tile_record/layout/final.v`` and
+            ``parasitics/CORNER.spef`` beside it
+top         ``build/signoff/enc_lane_full/layout/final.v`` and
+            ``parasitics/CORNER.spef`` beside it
+==========  ======================================================
+
+The load fails before any figure is judged when a file is missing, when the top
+does not hold exactly 16 ``enc_tile`` instances (``--tiles``), when a leaf cell has
+no Liberty view, when reading a SPEF gives a warning, when ``check_setup -verbose``
+reports anything, and when ``report_parasitic_annotation`` finds a driver without
+parasitics. Drivers whose output pin has no net (the dummy loads of the clock tree
+and unused outputs) are counted and left out, because there is no wire to
+annotate.
+
+Both checks write a report and a log into ``build/checks/flat_timing/`` (or
+``$CHECKS_BUILD/flat_timing``), end with a ``PASS`` or ``FAIL`` line and exit with a
+non-zero status when they fail or cannot run. A line that ``sta`` does not reach
+counts as a failure.
+
+Flat timing
+~~~~~~~~~~~
+
+The report ``flat_timing_CORNER.rpt`` gives the worst slack, the total negative
+slack and the number of violating endpoints for setup and hold, then the five
+worst paths of each path group for setup and for hold. Setup is judged at slow
+and typical and hold at every corner, and a negative worst slack fails. The last
+line gives the judged figures, here from a development run:
+
+::
+
+    FLAT TIMING FAIL fast, hold wns -236.8 ps, tns -2128468.6 ps, 29674 violating endpoints
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew check runs at slow only. It takes every edge-triggered register that
+``clk_core`` reaches, in the top and in every tile, behind clock gates too, and
+leaves the ``pclk`` registers out. The insertion delay of a register is the late
+arrival of the rising clock edge at its clock pin, counted from the ``clk_core``
+port with the driving cell and the 5% late derate of the SDC. Every register of
+the lane is rising-edge triggered. The report ``clock_skew_slow.rpt`` gives the
+count, minimum, maximum, mean and spread for the top's own registers and for each
+tile instance, the same over all of them, and the 10 latest and 10 earliest clock
+pins.
+
+The specification limits the insertion delay to 595 ps at every register and the
+spread to 100 ps across both levels. The check also fails when no ``clk_core``
+register is found, when a register is reached by neither clock, and when the tiles
+together do not hold 16 times the registers of the first tile instance, counted
+whatever their clock.
+
+Running
+~~~~~~~
+
+::
+
+    make flat-timing
+    make clock-skew
+    scripts/flat_timing.sh timing --corner fast
+    scripts/flat_timing.sh skew --max-spread 80
+    scripts/flat_timing.sh timing --top-netlist build/enc_lane_trial/results/1_2_yosys.v \
+        --tile-netlist build/enc_tile/results/6_final.v \
+        --tile-spef build/enc_tile/views/enc_tile_slow.spef --no-top-spef
+
+``make flat-timing`` runs slow and fast, and ``make clock-skew`` runs slow.
+``--tile-netlist``, ``--tile-spef``, ``--top-netlist`` and ``--top-spef`` replace the
+defaults, and ``--max-insertion`` and ``--max-spread`` (in ps) change the limits.
+``--no-top-spef`` reads no top parasitics, so that a netlist of an earlier stage
+can be timed while the top has none. Such a run always ends with ``FAIL`` and the
+line ``top parasitics not read``, and its top nets count as unannotated. A run
+takes 4 to 5 minutes and about 7 GB.
+
+Results
+~~~~~~~
+
+Neither sign-off run has written its copies yet, and the lane has no routed
+netlist. The scripts were run on the synthesized lane
+(``build/enc_lane_trial/results/1_2_yosys.v``, no clock tree) with ``--no-top-spef``
+and the routed tile (``build/enc_tile/results/6_final.v`` and the flow's
+``views/enc_tile_slow.spef`` or ``enc_tile_fast.spef``). Every run failed on the
+missing top parasitics. 990 open outputs were left out (56 in each tile are the
+dummy loads of the tree), and ``check_setup`` was clean.
+
+=========  ===========  =========  ==============  ====================
+corner     check        WNS (ps)   TNS (ps)        violating endpoints
+=========  ===========  =========  ==============  ====================
+slow       setup        -572.3     -3,509,241.2    10,849
+slow       hold         -499.6     -6,835,834.5    30,218
+fast       hold         -236.8     -2,128,468.6    29,674
+fast       setup        -19.5      -19.5           1 (not judged)
+=========  ===========  =========  ==============  ====================
+
+The synthesized top has no clock tree, so its ``clk_core`` net is one unbuffered
+net. The tile registers then see the clock 130 to 360 ps after the top registers,
+which gives the hold misses from the spine registers into the tiles. The worst
+setup paths end at the enables of the port clock gates (``err_valid`` into
+``u_port_err_gate.u_icg``), whose input budgets count from a mean arrival that
+includes the late tile registers.
+
+The skew check found 29,668 ``clk_core`` registers: 1,588 in the top and 1,755 in
+each tile, the same as every register of one tile. The 136 ``pclk`` registers
+were left out.
+
+==================  =====  =========  =========  ==========  ===========
+group               count  min (ps)   max (ps)   mean (ps)   spread (ps)
+==================  =====  =========  =========  ==========  ===========
+top                 1588   994.4      1198.9     1107.9      204.5
+each tile           1755   1328.6     1354.4     1345.1      25.8
+all                 29668  994.4      1354.4     1332.4      360.0
+==================  =====  =========  =========  ==========  ===========
+
+Each run took 4 to 5 minutes. These figures describe the unbuilt top tree and are
+no estimate of the routed lane. The spread of 25.8 ps inside a tile is its own
+tree as routed.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Every development run above ended with ``FAIL`` and a status of 1, on
+``top parasitics not read`` and, at slow, on both limits:
+
+::
+
+    CLOCK SKEW FAIL insertion 1354.4 ps over 595 ps
+    CLOCK SKEW FAIL spread 360.0 ps over 100 ps
+
+A copy of the synthesized lane with the instance ``g_tile[15].u_tile`` removed
+failed the skew check on the tile count:
+
+::
+
+    CLOCK SKEW FAIL 15 enc_tile instances in the top, expected 16
+    CLOCK SKEW FAIL 26325 clk_core registers in the tiles, expected 16 x 1755
+
+The default inputs, which do not exist yet, end at once with ``FLAT TIMING FAIL
+cannot read build/signoff/enc_lane_full/layout/final.v``, and a missing tile SPEF
+ends the same way.
+
+A copy of the tile SPEF without its first 50 nets left 800 more nets without
+parasitics, and the count of unannotated drivers failed the run:
+
+::
+
+    unannotated drivers: 1579 in tiles, 8402 in the top, 990 open outputs left out
+    FLAT TIMING FAIL 9981 drivers without parasitics, first _07676_/Y ...
+
+Not covered
+~~~~~~~~~~~
+
+* Only the functional mode is timed flat. The shift mode is left to sign-off.
+* A net that crosses a tile edge is complete only with both SPEFs. Without the
+  top parasitics, the tile drivers of such nets count as partly unannotated, so
+  the development runs could not show that the tile SPEF alone leaves no net out.
+* Coupling capacitance is grounded, as ``read_spef`` does by default.
+* The insertion delay is the late arrival and has no pessimism removal. Only the
+  rising edge is taken, since every register of the lane is rising-edge triggered.
+* The reports list five paths of each path group. The figures cover every
+  endpoint.
+
+Power ratios
+------------
+
+The power plan limits idle power to 16% and partial-load power to 30% of full
+load at TT, and no multiplier input of a disabled tile may toggle in the
+partial-load run. ``scripts/power_ratios.sh`` measures both on the netlists of
+the two levels with the activity of the testbench runs ``workload``, ``idle`` and
+``partial``.
+
+A gate-level simulation of the whole lane is too slow for this, so the activity
+comes from the RTL. The lane testbench is simulated in Icarus Verilog with
+``scripts/power_window.sv`` as a second top, which dumps every signal of ``dut``
+over the measured window only. ``scripts/power_activity.py`` counts the
+transitions and the high time of every bit in the dump. OpenSTA then reads the
+typical libraries (``TC_NLDM_LIB_FILES`` of the kit for LVT, RVT and SLVT), the
+tile and lane netlists, ``constraints/enc_lane.func.sdc`` and the parasitics (the
+lane SPEF, and the tile SPEF once for every instance of ``enc_tile`` with
+``read_spef -path``). The activities are set on the output pin of every register
+whose name matches an RTL register bit, on the ``GCLK`` pin of every clock gate
+and on every input port. OpenSTA propagates them through the logic, and the
+clocks toggle at the periods of the SDC. ``report_power`` gives one total for
+each run.
+
+Windows
+~~~~~~~
+
+Each window opens 256 ``clk_core`` cycles after the later of the last register
+access of the run and the first valid symbol or error, so that the applied
+configuration has reached every tile and the filters have filled. It closes at
+the second last row of ``core.hex``. The windows follow from the vector files.
+
+==========  ==================  =====================  ======
+run         ``clk_core`` rows   time (ps)              cycles
+==========  ==================  =====================  ======
+workload    2265 to 3898        2132365 to 3669018     1633
+idle        1194 to 2798        1124554 to 2633918     1604
+partial     497 to 3298         468677 to 3104418      2801
+==========  ==================  =====================  ======
+
+The workload window starts after the STEP change that the run applies in
+mid-traffic, so the full-load figure covers adapted coefficients.
+
+Matching
+~~~~~~~~
+
+A register of the netlist is matched when its instance name, with the hierarchy
+joined by dots and the ``$_DFF_P_`` style suffix of synthesis removed, names a bit
+of the dump (for example
+``g_tile[3].u_tile.g_group[0].u_group.g_tap[5].u_tap.coef[7]``). The kit cells
+that the RTL places itself, such as the synchronizer stages, are matched by
+their pin. Every flip-flop of the kit has only a ``QN`` output, so the duty is
+inverted there. A register that does not match keeps the activity that OpenSTA
+propagates to it. The check fails when fewer than 95% of the registers match
+(``--min-matched-pct``), because the propagated activity of a register is a
+vectorless estimate and sign-off's own power check asks for the activity of 95%
+of the pins. The unmatched registers are listed (the first 10).
+
+Disabled tiles
+~~~~~~~~~~~~~~
+
+The disabled tiles follow from the last applied TILE_ENABLE and TILE_FIRST
+writes of the ``partial`` run and the effective enable of the specification.
+The run must enable exactly 8 tiles, and ``--disabled`` replaces the list. For
+every tap of a disabled tile the Booth digits (``times_one``, ``times_two``,
+``negate``) and ``coef[17:6]`` are the multiplier inputs, 21 bits for each tap.
+Any transition of one of them in the window fails the check. An input that stays
+unknown throughout is counted but does not fail, because the operand registers
+have no reset and a disabled tile never loads them. On the netlist, the
+registers that drive these inputs (``times_one3``, ``times_two3``, ``negate3``
+and ``coef`` from bit 6 up) must show zero activity after the annotation of the
+partial run, and at least one of them must be found. OpenSTA gives no activity
+on hierarchical pins, so the tap ports themselves are not looked at there.
+``multiplier_inputs.txt`` lists the RTL inputs that were checked.
+
+Running
+~~~~~~~
+
+::
+
+    scripts/power_ratios.sh
+    scripts/power_ratios.sh --development --lane-netlist FILE --tile-netlist FILE
+
+By default the script reads ``build/enc_lane/results/6_final.v`` and
+``build/enc_tile/results/6_final.v``, each with the SPEF of the same name beside
+it unless ``--lane-spef`` or ``--tile-spef`` is given.
+Without ``--development`` a missing SPEF or a netlist that is not a final one is
+an error. With it, a missing SPEF is left out and the run is reported, but it
+always ends with ``POWER RATIOS FAIL`` and a note, because the wire load is left
+out and the netlists are not the ones to sign off. ``--vcd RUN=FILE`` takes a dump
+instead of simulating that run. The dumps, the bit counts, the activity files and
+the reports are kept in ``build/checks/power/`` (or under ``$CHECKS_BUILD``).
+The bit counts of a dump are kept and used again while the dump and its window
+are unchanged. On the development inputs a whole run took 9 minutes (the three
+simulations in parallel about 3, the bit counts about 2 and the power analysis
+about 3). With the tile SPEF read for each of the 16 instances, the power
+analysis took about 6 minutes.
+
+The output gives the windows, the files read, one ``match`` line for each run
+(registers, matched share, clock gates and input bits annotated), the three
+powers, the toggle counts of each disabled tile, and two result lines:
+
+::
+
+    DISABLED TILE TOGGLES PASS tiles 8 9 10 11 12 13 14 15
+    POWER RATIOS FAIL workload ... mW, idle ... mW (...%, limit 16%), partial ... mW (...%, limit 30%)
+
+The exit status is 0 only when both pass.
+
+Results
+~~~~~~~
+
+The routed lane does not exist yet, so the check has only been run in
+development form. The lane netlist was a plain Yosys synthesis of the top alone
+(LVT, ``rename -wire`` as in the flow, the tile as a black box), which is not a
+flow result. No lane SPEF was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - tile netlist (parasitics)
+     - workload
+     - idle
+     - partial
+     - registers matched
+   * - ``1_2_yosys.v`` (none)
+     - 624.7 mW
+     - 3.70 mW (0.6%)
+     - 71.3 mW (11.4%)
+     - 29,786 of 29,786
+   * - ``6_final.v`` (``6_final.spef``)
+     - 720.0 mW
+     - 9.52 mW (1.3%)
+     - 87.4 mW (12.1%)
+     - 29,786 of 29,786
+
+All 392 clock gates and 92 input bits were annotated. In the partial run the
+5,376 multiplier inputs of tiles 8 to 15 did not toggle, and 224 of them in each
+tile stayed unknown (the operand registers). The 3,328 registers that drive them
+in the netlist had zero activity in both runs. Both runs ended
+with ``POWER RATIOS FAIL`` for the development inputs. The idle figures contain no
+top clock tree, which the lane netlist does not have yet, so they are far below
+what the routed lane will give.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The full-load dump given as the idle run (``--vcd idle=build/checks/power/workload.vcd``)
+is refused before any power is computed, because it starts after the idle window
+opens:
+
+::
+
+    build/checks/power/workload.vcd: dump starts at 2132365 ps, after the window opens at 1124554 ps
+    POWER RATIOS FAIL cannot read the activity of every run
+
+With ``--disabled 7,8,9,10,11,12,13,14,15`` the enabled tile 7 is checked as a
+disabled one and fails:
+
+::
+
+    tile 7 multiplier inputs 672 toggles 71757 unknown 0
+    netlist_toggles driving_registers 3744 moving 379
+    DISABLED TILE TOGGLES FAIL tiles 7 8 9 10 11 12 13 14 15
+
+Not covered
+~~~~~~~~~~~
+
+* Glitches are not counted. The RTL has no delays, and OpenSTA propagates
+  probabilities through the logic, not events.
+* Registers of the RTL that synthesis merged or removed have no match, and logic
+  activity between registers is an estimate from the annotated registers.
+* Power is the sum of standard-cell internal, switching and leakage power at TT.
+  The IR drop at that power is left to sign-off.

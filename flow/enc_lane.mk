@@ -4,7 +4,7 @@ LANE_BUILD ?= $(LANE_ROOT)/build/enc_lane
 LANE_RESULTS = $(LANE_BUILD)/results
 LANE_REPORTS = $(LANE_BUILD)/reports
 LANE_STAMPS = $(LANE_BUILD)/stamps
-LANE_THREADS ?= 6
+LANE_THREADS ?= 8
 
 lane_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LANE_FLOW)/$(1) \

@@ -15,13 +15,45 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# ports met by logic
+# Scan stitching after placement ties the scan ports straight to tile pins and flops, past
+# the port buffers that the flow had added, so each gets a buffer 2 um inside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bare {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core pclk}} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {($output ? [$iterm isOutputSignal] : [$iterm isInputSignal]) && ![string match BUF* $master]} {
+      lappend bare $bterm
+      break
+    }
+  }
+}
+
 # Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {$setup_miss || $hold_miss} {
+if {[llength $bare] || $setup_miss || $hold_miss} {
   remove_fillers
   global_route -start_incremental
+  foreach bterm $bare {
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set x [expr {min(max($x, [$die xMin] / $dbu + 2.0), [$die xMax] / $dbu - 2.0)}]
+    set y [expr {min(max($y, [$die yMin] / $dbu + 2.0), [$die yMax] / $dbu - 2.0)}]
+    set buffer "port_[regsub -all {[\[\]]} $name _]"
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    utl::info FLW 762 "buffered $name"
+  }
   repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
   detailed_placement
   check_placement -verbose

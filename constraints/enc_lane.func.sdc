@@ -12,11 +12,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # test controls
 # scan_en and test_mode are tied low by the tester in functional mode. The place and route
-# flow sets LANE_SCAN_EN_FREE to leave scan_en free, so that repair also fixes the hold of
-# the shift paths.
-set_case_analysis 0 [get_ports test_mode]
+# flow sets LANE_SCAN_EN_FREE to leave both free, so that repair fixes the hold of the shift
+# paths and buffers the nets of both.
 if {![info exists ::env(LANE_SCAN_EN_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # port electrical
@@ -39,13 +38,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports out_sample*]
 # scan ports
 # The chains are loaded and unloaded in shift mode only, so their ports get half a cycle
 # of clk_core here, enough to keep the last flop of each chain near its port. scan_en
-# is static in functional mode and only the flow times it, for the hold of the shift
-# paths, so it arrives with the clock.
+# and test_mode are static in functional mode and only the flow times them, so they
+# arrive with the clock.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 470 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core_outside -max 470 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 

@@ -74,9 +74,14 @@ the flow records under ``runs/``.
      - M7 is vertical, and with RVT clock buffers the insertion reaches about
        565 ps before balancing.
      - medium
-     - Trunk on M7 up the west strip and on M6 along the middle channel, LVT
-       clock cells, 200 ps in the tile and 300 ps to the tile pins.
-     - flat insertion and skew script after clock tree synthesis
+     - Trunk up the west strip and along the middle channel, with clock nets
+       routed on M4 to M7, and a binary tree of equal branches to the column
+       pairs of tile pins. LVT clock cells in the tile (218 ps). LVT stages
+       took 36 ps each at the top and reached the tile pins at 432 ps, so the
+       top's trunk and trees use SLVT ``BUFx12f`` (about 340 ps to the tile
+       pins).
+     - flat insertion and skew script (``make clock-skew``), record
+       ``runs/enc_lane/clock_941ps.rst``
    * - DR-9
      - Bump sources 50 um apart give 2.5 to 3.4% drop in the top alone.
      - medium

@@ -36,6 +36,7 @@ LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FL
 LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/route_layers.tcl
 LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl
 LANE_FINAL_INPUTS = $(LANE_BACKEND_SETTINGS)
+LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl
 
 LANE_SYNTH_COMMAND = $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 LANE_FLOORPLAN_COMMAND = $(LANE_ORFS) do-floorplan
@@ -50,6 +51,13 @@ LANE_ECO_COMMAND = $(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/extract.tcl RUN_L
 LANE_FINAL_COMMAND = cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/6_1_fill.odb && \
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc && \
 	$(LANE_BACKEND) do-6_final.sdc do-6_report do-gds
+
+# Each timing view is written in a session of its own, because with several corners
+# loaded every view gets the slow corner's clock to output.
+LANE_VIEWS_COMMAND = for corner in slow typical fast; do \
+		$(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner LANE_VIEWS_DIR=$(LANE_BUILD)/views || exit 1; \
+	done
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed.
@@ -68,7 +76,7 @@ define lane_stage
 	echo "enc_lane $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LANE_STAMPS)/times.txt
 endef
 
-.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final \
+.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views \
 	lane-early lane-check lane-timing lane-clock lane-picture lane-ci
 
 # The tile's own flow brings its views up to date. LANE_TILE_TARGET= takes them as they
@@ -98,6 +106,9 @@ lane-eco: lane-route
 
 lane-final: lane-eco
 	$(call lane_stage,final,$(LANE_FINAL_INPUTS),eco,$(LANE_RESULTS)/6_final.gds,$(LANE_FINAL_COMMAND))
+
+lane-views: lane-final
+	$(call lane_stage,views,$(LANE_VIEWS_INPUTS),final,$(LANE_BUILD)/views/enc_lane.lef,$(LANE_VIEWS_COMMAND))
 
 lane-early: lane-place
 	cd $(LANE_ROOT) && signoff run signoff/enc_lane.toml --early $(LANE_RESULTS)/3_place.odb

@@ -286,14 +286,20 @@ module enc_lane (
   logic [15:0][25:0] psum_in;
   logic [15:0][4:0]  hist_in;
 
-  // the last history output has no load, and the scan chains are stitched by
-  // the flow, so their ends stay open here
+  // the last history output has no load
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][4:0]  hist_out;
-  logic [15:0][7:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  // scan chains
+  // The tiles' chains run through all 16 tiles in index order, which snakes across both
+  // rows. The flow adds the top's own flops at the end of each chain and fills the pclk
+  // chain, which stands here as a wire.
+  logic [15:0][7:0]  tile_scan_in;
+  logic [15:0][7:0]  tile_scan_out;
+
+  assign tile_scan_in = {tile_scan_out[14:0], scan_in[7:0]};
+  assign scan_out = {scan_in[8], tile_scan_out[15]};
 
   assign psum_in = {26'd0, psum_out[15:1]};
   assign hist_in = {hist_out[14:0], 5'd0};
@@ -324,7 +330,7 @@ module enc_lane (
       .hist_in       (hist_in[i]),
       .hist_out      (hist_out[i]),
       .scan_en       (scan_en),
-      .scan_in       (8'd0),
+      .scan_in       (tile_scan_in[i]),
       .scan_out      (tile_scan_out[i])
     );
   end

@@ -49,8 +49,14 @@ case "$corner" in
     *) fail "corner $corner is not slow, typical or fast" ;;
 esac
 [ "$check" = timing ] || [ "$corner" = slow ] || fail "the insertion and skew limits apply at slow only"
-[ -n "$tile_spef" ] || tile_spef=build/signoff/enc_tile_record/parasitics/$corner.spef
-[ -n "$top_spef" ] || top_spef=build/signoff/enc_lane_full/parasitics/$corner.spef
+# sign-off names its parasitics by corner
+case "$corner" in
+    slow) extracted=SS ;;
+    typical) extracted=TT ;;
+    fast) extracted=FF ;;
+esac
+[ -n "$tile_spef" ] || tile_spef=build/signoff/enc_tile_record/parasitics/$extracted.spef
+[ -n "$top_spef" ] || top_spef=build/signoff/enc_lane_full/parasitics/$extracted.spef
 [ $top_spef_read -eq 1 ] || top_spef=""
 
 # inputs

@@ -21,6 +21,17 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored as the interface specifies"
+
 [[macro]]
 name = "enc_tile"
 lef = "build/enc_tile/views/enc_tile.lef"

@@ -10,6 +10,18 @@ proc middle_arrival {pins} {
   expr {([lindex $times 0] + [lindex $times end]) / 2}
 }
 
+# long clock wires
+# The tree builder leaves single buffers on the long wires to registers that sit by their
+# ports at the die's edge, and their pins saw up to 290 ps of slew at SS. The hand-built
+# trunk and tile tree are held first, so that only the builder's nets are split.
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(trunk|tile|root)_} [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+repair_clock_nets -max_wire_length $::env(LANE_CLOCK_WIRE)
+estimate_parasitics -placement
+
 # the root buffer that a register's clock comes from
 proc root_of {inst} {
   set net [[$inst findITerm CLK] getNet]

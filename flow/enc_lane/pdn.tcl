@@ -24,5 +24,8 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, fed from the M7 straps through their own M6 pins
-define_pdn_grid -name tiles -macro -cells enc_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The halo is half the rows' keep-out, so that the M5 straps of the channels reach past
+# the outer rails of the rows beside the tiles and carry vias to them. With equal
+# keep-outs those VSS rails had no via and dropped 8.8% at sign-off.
+define_pdn_grid -name tiles -macro -cells enc_tile -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

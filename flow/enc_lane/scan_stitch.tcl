@@ -31,15 +31,6 @@ proc clock_source {inst} {
   utl::error FLW 741 "no clock port found behind [$inst getName]"
 }
 
-proc connect {iterm net} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    scan::remove_dead $old
-  }
-  $iterm connect $net
-}
-
 # a chain of flops from a net, ending on a port
 proc link {net flops port} {
   set block [ord::get_db_block]
@@ -77,7 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tiles in snake order
+# tiles
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "enc_tile"} {
@@ -102,21 +93,17 @@ proc tail_order {strip} {
   return $flops
 }
 
-# clk_core chains: through the tiles, then a strip of the top's flops
+# clk_core chains
+# The RTL already runs each chain through the 16 tiles in index order, so the top's flops
+# join at the last tile's scan_out.
+set last [dict get $tiles 15]
 set core [lsort -real -index 0 $core]
 set total [llength $core]
 set lines {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  for {set index 0} {$index < 16} {incr index} {
-    set tile [dict get $tiles $index]
-    connect [$tile findITerm "scan_in\[$chain\]"] $net
-    set output [$tile findITerm "scan_out\[$chain\]"]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_tile${index}_$chain"]
-      $output connect $net
-    }
+  set net [[$last findITerm "scan_out\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 745 "scan_out\[$chain\] of [$last getName] is not connected"
   }
   set strip [lrange $core [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
   set order [link $net [tail_order $strip] "scan_out\[$chain\]"]

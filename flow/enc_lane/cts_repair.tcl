@@ -11,15 +11,73 @@ proc middle_arrival {pins} {
 }
 
 # long clock wires
-# The tree builder leaves single buffers on the long wires to registers that sit by their
-# ports at the die's edge, and their pins saw up to 290 ps of slew at SS. The hand-built
-# trunk and tile tree are held first, so that only the builder's nets are split.
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(trunk|tile|root)_} [$net getName]]} {
-    set_dont_touch [get_nets [$net getName]]
+# The tree builder leaves single buffers on long wires to registers that sit by their
+# ports at the die's edge, and their pins saw up to 290 ps of slew at SS. Loads of such a
+# net that lie more than LANE_CLOCK_WIRE from its driver get a buffer of their own at
+# their centre. The hand-built trunk and tile tree are left as they are.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set reach [expr {$::env(LANE_CLOCK_WIRE) * $dbu}]
+
+# nets of the clock trees, from every register and gate up to the roots
+set pending [concat [all_registers -edge_triggered -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]]
+set clock_nets {}
+while {[llength $pending]} {
+  set pin [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL" || [dict exists $clock_nets [get_full_name $net]]} {
+    continue
+  }
+  dict set clock_nets [get_full_name $net] $net
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -quiet -of_objects $driver]
+  if {$cell eq "" || $cell eq "NULL"} {
+    continue
+  }
+  set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+  set upstream [get_pins -quiet -of_objects $cell -filter "name == $input"]
+  if {$upstream ne ""} {
+    lappend pending $upstream
   }
 }
-repair_clock_nets -max_wire_length $::env(LANE_CLOCK_WIRE)
+
+set split 0
+dict for {name net} $clock_nets {
+  if {[regexp {^clk_(trunk|tile|root|delay)_} $name]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || [llength $loads] < 2} {
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loads {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+    continue
+  }
+  set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+  if {[catch {insert_buffer -net $net -load_pins $far -buffer_cell $::env(LANE_CLOCK_BUFFER) -location $location \
+               -buffer_name clk_split_$split -net_name clk_split_${split}_net} message]} {
+    utl::warn FLW 758 "clock net $name not split: $message"
+    continue
+  }
+  incr split
+}
+utl::info FLW 757 "$split clock nets split at their far loads"
 estimate_parasitics -placement
 
 # the root buffer that a register's clock comes from
@@ -92,7 +150,11 @@ for {set count 0} {$count < 40} {incr count} {
       set location [[$iterm getInst] getLocation]
     }
   }
-  set name clk_delay_$count
+  set index $count
+  while {[$block findInst clk_delay_$index] ne "NULL"} {
+    incr index 100
+  }
+  set name clk_delay_$index
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + ($count % 4 + 1) * [$master getHeight]}]
   $inst setPlacementStatus PLACED

@@ -327,10 +327,11 @@ Not covered
 * The clock of each chain is not traced, so a chain that mixes ``clk_core`` and
   ``pclk`` cells would pass when both clocks run in phase, as they do here.
 * The rule that no chain ends on a synchronizer's first stage is not checked.
-* No stitched lane netlist exists yet, so the lane has only been run to the
-  failure above. The lane testbench was compiled with the synthesized lane and
-  the routed tile and run once by hand with a header of four stages for each
-  chain. Every chain failed with mismatches, because every ``scan_out`` is 0.
+* The routed lane of run L7 (464,000 cells with the 16 tiles) was traced: all
+  29,800 scan cells lie on the 9 chains, 3,702 to 3,719 on each ``clk_core`` chain
+  and 134 on the ``pclk`` chain. Its Icarus simulation gave no result within 32
+  minutes and was stopped, so the shift of the lane's chains is not simulated. A
+  compiled simulation (Verilator) is the way to run it at this size.
 
 Flat timing and clock skew
 --------------------------
@@ -685,3 +686,7 @@ Not covered
   activity between registers is an estimate from the annotated registers.
 * Power is the sum of standard-cell internal, switching and leakage power at TT.
   The IR drop at that power is left to sign-off.
+* On run L7 the full load read 725 mW, against 151.8 mW from sign-off's
+  gate-level simulation of the same workload. The propagated activity through the
+  multipliers is far too high, so only the ratios are used, and they rest on the
+  same estimate.

@@ -86,7 +86,11 @@ the flow records under ``runs/``.
      - Bump sources 50 um apart give 2.5 to 3.4% drop in the top alone.
      - medium
      - 0.5% in the tile and 2.5% in the top, sources spread over each pad.
-     - ``signoff`` ir at both levels
+       Each rail has 10 x 5 bumps 50 um apart, each a 16 um pad feeding the M9
+       straps under it at three points (``scripts/bump_sources.py``).
+     - ``signoff`` ir at both levels (tile 0.23% in T8; top VDD 0.78% and VSS
+       8.77% in L7, where the rails beside the tiles had no via, see
+       ``runs/enc_lane/signoff_941ps.rst``)
    * - DR-10
      - Tracks are offset by a quarter pitch, so pins of a tile rotated 180
        degrees leave the top's tracks when the width is a multiple of 8.64 um.
@@ -94,6 +98,7 @@ the flow records under ``runs/``.
      - Tile width and height are odd multiples of 24 nm, north pins on M5 and
        side pins on M4.
      - pin-on-track check of the floorplan script, detailed routing of the top
+       (L7 routed with no violation)
    * - DR-11
      - The ``out_sample`` budget was computed from the port edge.
      - rejected

@@ -13,18 +13,25 @@ are written one corner per OpenROAD session, because with several corners loaded
 every timing view takes the slow corner's clock-to-output. The clock port of each
 view has no driving cell, so the view carries no buffer of the caller's.
 
-==========  ====================================================================
-view        tile
-==========  ====================================================================
-LEF         ``build/enc_tile/views/enc_tile.lef``
-Liberty     ``build/enc_tile/views/enc_tile_{slow,typical,fast}.lib``
-netlist     ``build/enc_tile/views/enc_tile.v``
-SPEF        ``build/enc_tile/views/enc_tile_{slow,typical,fast}.spef``
-SDC         ``build/enc_tile/views/enc_tile.sdc``
-GDS         ``build/enc_tile/results/6_final.gds``
-==========  ====================================================================
+==========  ========================================  ========================================
+view        tile                                      top
+==========  ========================================  ========================================
+LEF         ``build/enc_tile/views/enc_tile.lef``     ``build/enc_lane/views/enc_lane.lef``
+Liberty     ``enc_tile_{slow,typical,fast}.lib``      ``enc_lane_{slow,typical,fast}.lib``
+netlist     ``enc_tile.v``                            ``enc_lane.v``
+SPEF        ``enc_tile_{slow,typical,fast}.spef``     ``enc_lane_{slow,typical,fast}.spef``
+SDC         ``enc_tile.sdc``                          ``enc_lane.sdc``
+GDS         ``build/enc_tile/results/6_final.gds``    ``build/enc_lane/views/enc_lane.gds``
+==========  ========================================  ========================================
 
-The top-level views are not built yet (see the README for the state of the flow).
+``make tile-views`` and ``make lane-views`` build them. The top's GDS holds the 16 tiles'
+GDS merged. The top's SPEF covers only its own nets, so a chip timing run of the lane
+flat reads each tile's SPEF with ``read_spef -path`` for its instance (``g_tile[i].u_tile``),
+as ``scripts/flat_timing.sh`` does. The top's Liberty is written from its constraints
+with ``scan_en`` and ``test_mode`` held low, and its timing arcs rest on the tiles'
+Liberty views, which leave out the clock-gating checks behind the tiles' valid inputs
+(see ``runs/enc_lane/signoff_941ps.rst``). The top's views were last written from run
+L7.
 
 Placement in the chip
 ---------------------

@@ -89,6 +89,16 @@ lines, the diagnosis and the fix of each deciding run.
      - 0
      - 3,585.2 um2, 28,282 cells
      - ``enc_tile/signoff_941ps.rst``
+   * - T8
+     - ``enc_tile``
+     - rebuilt from RTL, ECO hold margin 10 ps, third full sign-off
+     - +10.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,586.9 um2, 28,298 cells
+     - ``enc_tile/signoff_941ps.rst``
    * - L1
      - ``enc_lane``
      - detailed placement
@@ -139,3 +149,23 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations, sign-off DRC not run
      - 100,733 um2, 73%
      - ``enc_lane/route_941ps.rst``
+   * - L6
+     - ``enc_lane``, hand-built trunk and tile tree, top scan
+     - clock tree, repaired
+     - +0.5
+     - 0
+     - +15.0 (flow)
+     - not routed
+     - not run
+     - 100,899 um2, 73%
+     - ``enc_lane/clock_941ps.rst``
+   * - L7
+     - ``enc_lane``
+     - routed, hold ECO, GDS, first full sign-off
+     - +3.6
+     - 0
+     - +1.6
+     - 0
+     - 0 (176,634 markers in stock-block rules, not judged)
+     - 100,914 um2, 73%
+     - ``enc_lane/signoff_941ps.rst``

@@ -74,3 +74,25 @@ yet. The DRC deck ran on 36 of the die's 78 windows, and a second draw (``--only
 was clean as well. LVS on ASAP7 traces metal to the
 cell pins and extracts no devices. Equivalence and RTL comparison held ``scan_en`` low,
 and the scan chains were not flushed.
+
+Third run (T8)
+--------------
+
+The tile was rebuilt from a clean checkout with one change. The ECO after routing now
+repairs hold whenever the extracted slack is under 8 ps, with a margin of 10 ps,
+because flat timing of the lane reads hold inside a block a few picoseconds worse than
+the block alone. The extracted routed tile read hold +6.4 ps at FF before the ECO,
+which inserted 16 hold buffers and routed them clean. ``signoff run
+signoff/enc_tile.toml -j 4 --out build/signoff/enc_tile_record`` then passed every
+check (SIGNOFF PASS).
+
+==================================  =================  =================
+figure                              T7                 T8
+==================================  =================  =================
+setup slack SS                      +11.4 ps           +10.7 ps
+hold slack FF                       +3.5 ps            +8.9 ps
+clock insertion (mean) / skew SS    218 / 24 ps        218 / 24 ps
+power at TT                         9.06 mW            9.06 mW
+IR drop                             0.23%              0.23%
+cells (placed)                      28,282             28,298
+==================================  =================  =================

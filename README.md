@@ -10,12 +10,22 @@ register file.
 ![routed top level](runs/enc_lane/enc_lane_final.png)
 
 **The design is not signed off.** `enc_tile` passes its full sign-off (SIGNOFF PASS,
-run T7, figures in `runs/signoff.csv`). `enc_lane` is routed to GDS (run L5), but its
-clock tree misses the insertion limit, hold at FF misses by 2.6 ps, and its full
-`signoff` run has not been made. Every open item stands in `signoff/pending`. RTL
-freeze has not been declared. The figures below come from the runs named in the
-table, at commit `4296d61` (RTL and benches) and the flow commits after it on the
-same day.
+run T8). `enc_lane` is routed to GDS with the hand-built clock tree and had its first
+full `signoff` run (L7, SIGNOFF FAIL): timing, DRC, LVS, power, placement and the
+levels check pass, and the misses (VSS drop, scan equivalence of the tile pins, one
+crossing name, slews) are fixed in the flow and RTL since but not yet run again. Every
+open item stands in `signoff/pending` with its figure.
+
+The tile's figures come from commit `8a47e59`, the top's from commit `0873429` (run
+L7), both on this machine. The fixes after L7 are in commit `952c7ac`, which also
+freezes the RTL.
+
+**RTL freeze** is declared at commit `952c7ac`. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Die of the top: 507.276 x 273.240 um (138,610 um2), with the tile at 50.760 x
+122.040 um (6,195 um2, 57.9% utilization at the start of placement), 10.152 um
+channels between columns and a middle channel of 20.52 um.
 
 ## Targets
 
@@ -25,24 +35,25 @@ same day.
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion |
 | error to coefficient latency | at most 7 cycles | 4 | model comparison in every bench run |
 | adaptation residual (mean abs, last 256 outputs) | at most 12 | 5.14 / 4.22 / 4.29 | bench `adapt_full` / `adapt_gap` / `adapt_sparse` |
-| tile sign-off | SIGNOFF PASS | PASS | T7 |
-| tile setup / hold | 0 / 0 | +11.4 ps SS / +3.5 ps FF | T7 |
-| tile IR drop | at most 0.5% | 0.23% | T7 |
+| tile sign-off | SIGNOFF PASS | PASS | T8 |
+| tile setup / hold | 0 / 0 | +10.7 ps SS / +8.9 ps FF | T8 |
+| tile IR drop | at most 0.5% | 0.23% | T8 |
 | tile utilization at the start of placement | 58% | 57.9% | T2 |
-| top placed setup WNS at SS | at least -47 ps at placement | -2.8 ps | L2 |
-| top routed setup / hold | 0 / 0 | +2.1 ps SS / -2.6 ps FF | L5 |
-| top sign-off | SIGNOFF PASS | not run | |
-| clock insertion, every flop | at most 595 ps at SS | 598 to 700 ps (tile pins 373 to 451 ps plus 225 to 249 ps in the tile) | L5, T7 |
-| clock skew across both levels | at most 100 ps | about 135 ps | L5 |
+| top sign-off | SIGNOFF PASS | FAIL, misses in `signoff/pending` | L7 |
+| top setup / hold (tile views) | 0 / 0 | +3.6 ps SS / +1.6 ps FF | L7 |
+| flat timing of both levels | 0 / 0 | setup -25.6 ps SS (2 endpoints), hold +1.6 ps FF | L7 |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 480.0 to 556.5 ps | L7 |
+| clock skew across both levels | at most 100 ps | 76.6 ps | L7 |
 | channels between tiles | at most 12 um | 10.152 um | L2 |
-| flip-flops behind clock gates | at least 92% | 96.7% (lane, synthesized) | `make gating` |
-| SLVT share of cells | at most 28% | 0% (synthesized) | `make gating` |
-| idle / partial-load power | at most 16% / 30% of full load | not measured | |
-| top IR drop | at most 2.5% | not measured by sign-off (flow estimate 0.73%) | L5 |
-| scan shift through every chain | all chains | tile 8 of 8; top chains not stitched | `make scan` |
-| four-state reset run | no unknown output | pass on RTL and synthesized netlists | `make fourstate` |
+| flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L7 |
+| SLVT share of cells | at most 28% | 0.4% (final netlists) | L7 |
+| idle / partial-load power | at most 16% / 30% of full load | 1.5% / 12.4% | L7 |
+| no toggle on a disabled tile's multiplier inputs | none | 0 on 5,376 inputs | L7 |
+| top IR drop at the bumps | at most 2.5% | VDD 0.78%, VSS 8.77% | L7 |
+| scan shift through every chain | all chains | tile 8 of 8; top: 29,800 cells traced onto 9 chains, shift not simulated | T8, L7 |
+| four-state reset run | no unknown output | pass on RTL and netlists | `make fourstate` |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
-| mutants | 26 of 30, 14 of 20 control | tile 28/30, 19/20; lane 27/30, 20/20 (second draw 26/30, 16/20) | `make mutants` |
+| mutants | 26 of 30, 14 of 20 control | tile 28/30, 19/20; lane 27/30, 20/20 | `make mutants` |
 
 ## Use
 
@@ -51,6 +62,8 @@ same day.
     make bench         # both testbenches through signoff
     make tile-place    # tile from RTL to a placed database
     make lane-place    # top from RTL to a placed database
+    make lane-views    # top to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
+    make signoff       # both levels from RTL, sign-off of each, then the own checks
 
 Tools needed: `signoff` (the project's sign-off command, which judges the design and
 is not part of this repository), Yosys, OpenROAD with OpenROAD-flow-scripts in

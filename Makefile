@@ -58,11 +58,13 @@ ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
 	$(MAKE) tile-views
-	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --out build/signoff/enc_tile_record
-	$(MAKE) lane-final
-	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --out build/signoff/enc_lane_full
+	status=0; \
+	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --out build/signoff/enc_tile_record || status=1; \
+	$(MAKE) lane-views || exit 1; \
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --out build/signoff/enc_lane_full || status=1; \
 	$(MAKE) -k fourstate scan gating flat-timing clock-skew power-ratios \
-		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v
+		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -44,7 +44,7 @@ LANE_NETLIST ?= build/enc_lane/results/1_2_yosys.v
 
 scan:
 	bash scripts/scan_shift.sh build/enc_tile/results/6_final.v 8
-	bash scripts/scan_shift.sh build/enc_lane/results/6_final.v 9 --tile-netlist build/enc_tile/results/6_final.v
+	bash scripts/scan_shift.sh build/enc_lane/results/6_final.v 9 --tile-netlist build/enc_tile/results/6_final.v --simulator verilator
 
 gating:
 	$(PYTHON) scripts/gating_share.py $(TILE_NETLIST)

@@ -224,6 +224,18 @@ output must be known and equal to the expected bit. The testbench also searches,
 without using the trace, for the smallest delay and polarity that explain the
 whole output of each chain, and fails when they differ from the traced ones.
 
+Icarus is the default simulator. With ``--simulator verilator`` the same
+testbench is compiled with Verilator instead, and the lane is run this way. The
+kit's cell models are built from user-defined primitives, which Verilator does not
+read, so ``tests/scan/cell_models.py`` writes two-state models of every LVT, RVT
+and SLVT cell from the ``function``, ``ff`` and ``latch`` groups of the typical
+Liberty files. The ICG cells have only a state table there. Their model is a
+latch that takes ``ENA | SE`` while ``CLK`` is low, and ``GCLK`` is ``CLK`` ANDed
+with the latch output. A two-state simulation has no X, so every flip-flop starts
+from a random value (``+verilator+rand+reset+2``) and the unknown count is always
+0. Verilator converts and builds with 6 jobs (or ``$SCAN_THREADS``), and the
+model runs on one thread.
+
 Running
 ~~~~~~~
 
@@ -232,6 +244,7 @@ Running
     scripts/scan_shift.sh build/enc_tile/results/6_final.v 8
     scripts/scan_shift.sh build/enc_tile/views/enc_tile.v 8
     scripts/scan_shift.sh build/enc_lane/results/1_2_yosys.v 9 [--tile-netlist FILE]
+    scripts/scan_shift.sh build/enc_lane/results/6_final.v 9 --simulator verilator
 
 The arguments are a Verilog netlist and its number of chains, which must equal the
 width of ``scan_in`` and ``scan_out``. The level follows from the module that the
@@ -245,9 +258,12 @@ The cell models are copied into ``build/checks/scan/cells/`` (or under
 the four-state check. In these copies the ``Q`` and ``QN`` outputs of the
 sequential cells have a 10 ps delay. The clock trees of the routed netlist have
 zero delay, and the delay keeps a flip-flop from seeing the new value of the one
-before it at the same edge. The trace and simulation logs are kept in
-``build/checks/scan/LEVEL/``. The simulation is not run when the trace fails. A
-tile run takes about 35 s.
+before it at the same edge. The Verilator models need no delay, because every
+clock net settles before the flip-flops update. They are written to
+``build/checks/scan/verilator_cells.v``. The trace and simulation logs are kept in
+``build/checks/scan/LEVEL/``, and the Verilator build in its ``verilator/``
+folder. The simulation is not run when the trace fails. A tile run takes about
+25 s in Icarus and 35 s with Verilator.
 
 Results
 ~~~~~~~
@@ -274,10 +290,39 @@ chain  stages  scan_out     measured
     chain 7 traced 220 measured 220 inverted 0 unknown 0 mismatches 0
     SCAN PASS 8 chains, 472 shifts
 
-The lane's chains are not stitched yet. The synthesized lane
-(``1_2_yosys.v``) drives every ``scan_out`` bit from a tie cell through a buffer,
-its own registers are still ``DFFHQNx1``, and the ``scan_in`` of every tile is tied
-low. The check fails on it without simulating:
+The tile gives the same figures with Verilator.
+
+The routed lane of run L7 (``build/enc_lane_l7/results/6_final.v`` with the routed
+tile, 464,000 cells flat) passes with Verilator. All 29,800 scan cells lie on the
+9 chains. Chain 8 is the ``pclk`` chain.
+
+=====  ======  ===========  ========
+chain  stages  scan_out     measured
+=====  ======  ===========  ========
+0      3702    true         3702
+1      3702    true         3702
+2      3718    true         3718
+3      3703    inverted     3703
+4      3702    true         3702
+5      3718    true         3718
+6      3702    true         3702
+7      3719    inverted     3719
+8      134     true         134
+=====  ======  ===========  ========
+
+::
+
+    chain 8 traced 134 measured 134 inverted 0 unknown 0 mismatches 0
+    SCAN PASS 9 chains, 7470 shifts
+
+The run took 7 min 24 s. Verilator needed 3 min 20 s and 4.6 GB to convert the
+netlists and 1 min 15 s to build the model with 6 jobs, and the 7,470 shifts
+took 2 min 38 s on one thread.
+
+Before the lane's chains were stitched, the synthesized lane (``1_2_yosys.v``)
+drove every ``scan_out`` bit from a tie cell through a buffer, its own registers
+were still ``DFFHQNx1``, and the ``scan_in`` of every tile was tied low. The check
+failed on it without simulating:
 
 ::
 
@@ -316,6 +361,19 @@ All runs ended with a non-zero status.
 A missing netlist ends with ``SCAN FAIL cannot read netlist``, and the tile run
 with 9 chains ends with ``SCAN FAIL enc_tile has no scan_in[8:0]``.
 
+An SDFH cell with ``SE`` tied to ``1'b0`` was also run with Verilator, in a copy
+of the routed tile (a cell of chain 4) and in a copy of the routed lane of run L7
+(the lane's own register ``u_loop_delay.g_entry[28].stored[5]`` on chain 2). Both
+traces passed and both simulations failed, the lane run after 8 min:
+
+::
+
+    chain 4 traced 219 measured 0 inverted 0 unknown 0 mismatches 131
+    SCAN FAIL chain 4 does not shift over 219 stages
+
+    chain 2 traced 3718 measured 0 inverted 0 unknown 0 mismatches 1879
+    SCAN FAIL chain 2 does not shift over 3718 stages
+
 Not covered
 ~~~~~~~~~~~
 
@@ -327,11 +385,12 @@ Not covered
 * The clock of each chain is not traced, so a chain that mixes ``clk_core`` and
   ``pclk`` cells would pass when both clocks run in phase, as they do here.
 * The rule that no chain ends on a synchronizer's first stage is not checked.
-* The routed lane of run L7 (464,000 cells with the 16 tiles) was traced: all
-  29,800 scan cells lie on the 9 chains, 3,702 to 3,719 on each ``clk_core`` chain
-  and 134 on the ``pclk`` chain. Its Icarus simulation gave no result within 32
-  minutes and was stopped, so the shift of the lane's chains is not simulated. A
-  compiled simulation (Verilator) is the way to run it at this size.
+* The Icarus simulation of the routed lane gave no result within 32 minutes and
+  was stopped, so the lane is simulated with Verilator only.
+* The Verilator cell models are written from the Liberty functions, not taken
+  from the kit's Verilog models, and they are two-state. A stage that would hold
+  X in Icarus holds a random value there instead, which still shows as a mismatch
+  but not as an unknown sample.
 
 Flat timing and clock skew
 --------------------------

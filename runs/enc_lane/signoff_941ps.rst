@@ -86,7 +86,7 @@ flat timing, FF               PASS      hold +1.6 ps
 power ratios                  PASS      idle 1.5%, partial 12.4% of full load
 disabled-tile toggles         PASS      0 toggles on 5,376 multiplier inputs
 gating and SLVT share         PASS      96.7% gated, 0.4% SLVT (464,427 cells)
-scan shift                    not run   29,800 scan cells trace onto 9 chains
+scan shift                    PASS      9 of 9 chains, 29,800 cells, 7,470 shifts
 ============================  ========  ==============================================
 
 Flat timing and clock skew read the top's ``6_final.v`` with the flow's extracted
@@ -113,5 +113,6 @@ through the multipliers is far too high. The ratios rest on the same propagation
 stand well inside their limits, but their absolute figures are not to be quoted.
 
 The scan shift simulation of the whole lane in Icarus showed no result after 32
-minutes and was stopped. The chain trace found every one of the 29,800 scan cells on
-a chain.
+minutes and was stopped. ``scripts/scan_shift.sh --simulator verilator`` then shifted
+every chain in 7 minutes 24 seconds (3,702 to 3,719 cells on each ``clk_core`` chain,
+134 on the ``pclk`` chain), with models of the cells generated from the Liberty files.

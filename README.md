@@ -50,7 +50,7 @@ channels between columns and a middle channel of 20.52 um.
 | idle / partial-load power | at most 16% / 30% of full load | 1.5% / 12.4% | L7 |
 | no toggle on a disabled tile's multiplier inputs | none | 0 on 5,376 inputs | L7 |
 | top IR drop at the bumps | at most 2.5% | VDD 0.78%, VSS 8.77% | L7 |
-| scan shift through every chain | all chains | tile 8 of 8; top: 29,800 cells traced onto 9 chains, shift not simulated | T8, L7 |
+| scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,800 cells, Verilator) | T8, L7 |
 | four-state reset run | no unknown output | pass on RTL and netlists | `make fourstate` |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
 | mutants | 26 of 30, 14 of 20 control | tile 28/30, 19/20; lane 27/30, 20/20 | `make mutants` |

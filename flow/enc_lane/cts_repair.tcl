@@ -4,6 +4,19 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
 
+# In one run the tree builder left a register's clock pin without a net (CTS-0179 on
+# u_core_reset_sync.u_stage1), so every register and gate is checked here.
+set open_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+    lappend open_clocks [$inst getName]
+  }
+}
+if {[llength $open_clocks]} {
+  utl::error FLW 759 "clock pins without a net after the tree: [join $open_clocks {, }]"
+}
+
 # middle of the range of arrivals
 proc middle_arrival {pins} {
   set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]

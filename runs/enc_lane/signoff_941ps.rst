@@ -116,3 +116,35 @@ The scan shift simulation of the whole lane in Icarus showed no result after 32
 minutes and was stopped. ``scripts/scan_shift.sh --simulator verilator`` then shifted
 every chain in 7 minutes 24 seconds (3,702 to 3,719 cells on each ``clk_core`` chain,
 134 on the ``pclk`` chain), with models of the cells generated from the Liberty files.
+
+Rebuild with the fixes (L8)
+---------------------------
+
+The top was built again from RTL with the fixes above (commits ``952c7ac`` and
+``1fdb074``). Placement, the tree and routing ran through the make stages. To leave
+time for a sign-off run in the same session, the hold ECO was skipped: the final report
+and GDS were made straight from the routed database, so L8 lacks the ECO's port buffers
+and hold repair. ``signoff run signoff/enc_lane.toml -j 10 --out
+build/signoff/enc_lane_l8`` then read:
+
+* ``equiv``: the 128 tile scan inputs now match the synthesized netlist and the RTL.
+* ``sdc``: passes with the scan-port budgets.
+* The VSS rails beside the tiles now carry their vias. The routed database has 566 VSS
+  vias on the two rails at 127.44 and 145.80 um against 92 in L7. The IR check itself
+  could not run, because the workload fails on this netlist (below).
+* ``electrical``: 30 pins over the slew limit at SS (worst 0.40 ns), against 67
+  (worst 1.7 ns) in L7. The ``test_mode`` net is repaired. 6 scan ports lack their
+  buffers, which the skipped ECO adds.
+* ``clocks``: 4 of 1,724 clock pins over 60 ps at TT (worst 122 ps on the ``pclk``
+  reset synchronizer), against 29 (worst 288 ps) in L7.
+* The tree step left ``CLK`` of ``u_core_reset_sync.u_stage1`` without a net. The
+  tree builder warned ``[WARNING CTS-0179] No paths found for pin
+  u_core_reset_sync.u_stage1/CLK.``, and ``4_cts.odb`` has the pin open while
+  ``3_place.odb`` has it on ``clk_core``. The core reset therefore never releases in
+  gate-level simulation (every test stops at the first STATUS read, ``prdata expected
+  0x1 got 0x0``), which also fails ``gatesim``, ``power`` and ``ir``, and the check
+  ``constrained`` finds the unclocked register. In L7 the same flop was clocked. The
+  cause is not found yet.
+
+The own clock check on L8 reads 502.4 to 573.9 ps with a spread of 71.5 ps, and fails
+on the unclocked register, as it must.

@@ -169,3 +169,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 (176,634 markers in stock-block rules, not judged)
      - 100,914 um2, 73%
      - ``enc_lane/signoff_941ps.rst``
+   * - L8
+     - ``enc_lane``, fixes of L7, hold ECO skipped
+     - routed, GDS, full sign-off
+     - +33.4
+     - 0
+     - +3.0
+     - 0
+     - 0 (sign-off DRC passes)
+     - die 138,610 um2, 8,445 cells at synthesis
+     - ``enc_lane/signoff_941ps.rst``

@@ -146,5 +146,22 @@ build/signoff/enc_lane_l8`` then read:
   ``constrained`` finds the unclocked register. In L7 the same flop was clocked. The
   cause is not found yet.
 
-The own clock check on L8 reads 502.4 to 573.9 ps with a spread of 71.5 ps, and fails
-on the unclocked register, as it must.
+Timing, DRC, LVS, routing, placement, grid, corners, macros, mutants and the levels
+check pass on L8 (18 checks). The own checks read the routed top with the flow's SPEF:
+
+=============================  ==============  ==============
+figure                         L7              L8
+=============================  ==============  ==============
+setup slack SS (tile views)    +3.6 ps         +33.4 ps
+hold slack FF (tile views)     +1.6 ps         +3.0 ps
+flat setup SS                  -25.6 ps        +15.2 ps
+flat hold FF                   +1.6 ps         +3.0 ps
+insertion, every flop (SS)     480 to 557 ps   502 to 574 ps
+spread across both levels      76.6 ps         71.5 ps
+slew misses at SS              67 pins         30 pins
+clock slew misses at TT        29 pins         4 pins
+=============================  ==============  ==============
+
+The flat timing and clock checks fail on L8 all the same, on the unclocked register.
+The tree step now stops when a register's clock pin has no net, so the next run cannot
+pass this fault on.

@@ -10,15 +10,17 @@ register file.
 ![routed top level](runs/enc_lane/enc_lane_final.png)
 
 **The design is not signed off.** `enc_tile` passes its full sign-off (SIGNOFF PASS,
-run T8). `enc_lane` is routed to GDS with the hand-built clock tree and had its first
-full `signoff` run (L7, SIGNOFF FAIL): timing, DRC, LVS, power, placement and the
-levels check pass, and the misses (VSS drop, scan equivalence of the tile pins, one
-crossing name, slews) are fixed in the flow and RTL since but not yet run again. Every
-open item stands in `signoff/pending` with its figure.
+run T8). `enc_lane` is routed to GDS with the hand-built clock tree. Its first full
+`signoff` run (L7, SIGNOFF FAIL) passed timing, DRC, LVS, power, placement and the
+levels check, and missed on the VSS drop, the scan equivalence of the tile pins, one
+crossing name and slews. The rebuild with those fixes (L8, hold ECO skipped) cleared
+the scan equivalence and the VSS vias and cut the slew misses, but its tree step left
+the clock pin of the core reset synchronizer's first stage open, so the core never
+leaves reset on that netlist. Every open item stands in `signoff/pending` with its
+figure.
 
-The tile's figures come from commit `8a47e59`, the top's from commit `0873429` (run
-L7), both on this machine. The fixes after L7 are in commit `952c7ac`, which also
-freezes the RTL.
+The tile's figures come from commit `8a47e59` (T8), the top's from commit `0873429`
+(L7) and from commit `1fdb074` with the ECO skipped (L8), all on this machine.
 
 **RTL freeze** is declared at commit `952c7ac`. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -39,11 +41,11 @@ channels between columns and a middle channel of 20.52 um.
 | tile setup / hold | 0 / 0 | +10.7 ps SS / +8.9 ps FF | T8 |
 | tile IR drop | at most 0.5% | 0.23% | T8 |
 | tile utilization at the start of placement | 58% | 57.9% | T2 |
-| top sign-off | SIGNOFF PASS | FAIL, misses in `signoff/pending` | L7 |
+| top sign-off | SIGNOFF PASS | FAIL, misses in `signoff/pending` | L7, L8 |
 | top setup / hold (tile views) | 0 / 0 | +3.6 ps SS / +1.6 ps FF | L7 |
-| flat timing of both levels | 0 / 0 | setup -25.6 ps SS (2 endpoints), hold +1.6 ps FF | L7 |
-| clock insertion, every flop of both levels | at most 595 ps at SS | 480.0 to 556.5 ps | L7 |
-| clock skew across both levels | at most 100 ps | 76.6 ps | L7 |
+| flat timing of both levels | 0 / 0 | setup -25.6 ps SS (2 endpoints), hold +1.6 ps FF; L8 +15.2 / +3.0 ps with one register unclocked | L7, L8 |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 480.0 to 556.5 ps (L8 502.4 to 573.9 ps) | L7, L8 |
+| clock skew across both levels | at most 100 ps | 76.6 ps (L8 71.5 ps) | L7, L8 |
 | channels between tiles | at most 12 um | 10.152 um | L2 |
 | flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L7 |
 | SLVT share of cells | at most 28% | 0.4% (final netlists) | L7 |

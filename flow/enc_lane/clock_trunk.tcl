@@ -127,7 +127,9 @@ foreach iterm [$port_net getITerms] {
 }
 
 # The clk_core reset synchronizer sits by its port in the corner, out of reach of both
-# trees, so it moves into the channel beside the west group.
+# trees, so it moves into the channel beside the west group. In one run the tree builder
+# found no path to its first stage (CTS-0179) and left that clock pin open, so both stages
+# stay off the tree here and join the leaf net of rtop afterwards (cts_repair.tcl).
 foreach stage {u_stage1 u_stage2} {
   set inst [$block findInst u_core_reset_sync.$stage]
   if {$inst eq "NULL"} {
@@ -147,6 +149,9 @@ foreach inst [$block getInsts] {
       set tap_x $x
     }
   }
+}
+foreach stage {u_stage1 u_stage2} {
+  [[$block findInst u_core_reset_sync.$stage] findITerm CLK] disconnect
 }
 set roots {}
 set moved {}

@@ -4,8 +4,26 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
 
-# In one run the tree builder left a register's clock pin without a net (CTS-0179 on
-# u_core_reset_sync.u_stage1), so every register and gate is checked here.
+# reset synchronizer
+# Its two stages join the leaf net of rtop, the register that its output feeds, which
+# hangs from the west tree without a gate.
+set block [ord::get_db_block]
+set leaf ""
+foreach inst [$block getInsts] {
+  if {[string match rtop* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set leaf [[$inst findITerm CLK] getNet]
+  }
+}
+if {$leaf eq "" || $leaf eq "NULL"} {
+  utl::error FLW 760 "no clocked rtop register for the reset synchronizer"
+}
+foreach stage {u_stage1 u_stage2} {
+  [[$block findInst u_core_reset_sync.$stage] findITerm CLK] connect $leaf
+}
+utl::info FLW 760 "reset synchronizer clocked from [$leaf getName]"
+estimate_parasitics -placement
+
+# Every register and gate must have its clock pin on a net after the tree.
 set open_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set pin [$inst findITerm CLK]

@@ -163,5 +163,12 @@ clock slew misses at TT        29 pins         4 pins
 =============================  ==============  ==============
 
 The flat timing and clock checks fail on L8 all the same, on the unclocked register.
-The tree step now stops when a register's clock pin has no net, so the next run cannot
-pass this fault on.
+
+The warning came back in a trial of the tree step alone on L8's placement even with the
+synchronizer's clock pins taken off the tree first, so the tree builder looks the pin up
+whether or not it is connected. ``clock_trunk.tcl`` now takes both stages off the tree,
+and ``cts_repair.tcl`` hangs them on the leaf net of ``rtop``, the ungated register that
+the synchronizer feeds, and then stops if any clock pin is still open. In that trial the
+pins were on ``clknet_2_2_0_clk_root_centre_net_regs`` and the repaired tree read setup
++1.3 ps and hold +14.9 ps with estimated parasitics. The flow has not been run from
+there to GDS.

@@ -16,8 +16,9 @@ levels check, and missed on the VSS drop, the scan equivalence of the tile pins,
 crossing name and slews. The rebuild with those fixes (L8, hold ECO skipped) cleared
 the scan equivalence and the VSS vias and cut the slew misses, but its tree step left
 the clock pin of the core reset synchronizer's first stage open, so the core never
-leaves reset on that netlist. Every open item stands in `signoff/pending` with its
-figure.
+leaves reset on that netlist. The flow now clocks that synchronizer after the tree from
+the leaf of the register it feeds, which a trial of the tree step confirmed, but it has
+not been run to GDS since. Every open item stands in `signoff/pending` with its figure.
 
 The tile's figures come from commit `8a47e59` (T8), the top's from commit `0873429`
 (L7) and from commit `1fdb074` with the ECO skipped (L8), all on this machine.

@@ -61,3 +61,7 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_msym_per_s"
 min = 1062.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 138609.0

@@ -216,7 +216,7 @@ stage       symbol path                  error path                   delayed-sy
 ==========  ===========================  ===========================  ==========================
 0           port register (west)         port register (east)         port register (shared)
 0 + D       (none)                       (none)                       loop-delay line, ``D`` cycles
-1           spine register, per half     spine register, per half     spine register, per half
+1           spine register, per quarter  spine register, per quarter  spine register, per quarter
 2           tile input register          tile input register          tile input register
 3           tile operand register        tile update-enable register  tile history
 4           tile partial sum             coefficient updated
@@ -226,9 +226,13 @@ stage       symbol path                  error path                   delayed-sy
             output register (east)
 ==========  ===========================  ===========================  ==========================
 
-``D`` is LOOP_DELAY. Half 0 is tiles 0 to 7 (south row) and half 1 tiles 8 to 15
-(north row). The port registers take a valid only while the core is out of reset
-(see Resets). Data registers load only with their valid.
+``D`` is LOOP_DELAY. The spine registers stand in four copies, one for each quarter
+of the array: copy ``q`` feeds the tiles of columns ``2q`` and ``2q + 1`` in both
+rows (tiles ``2q``, ``2q + 1``, ``14 - 2q`` and ``15 - 2q``) and is placed in the
+middle channel at the centre of their input pins. The filter sum's half 0 is tiles
+0 to 7 (south row) and half 1 tiles 8 to 15 (north row). The port registers take a
+valid only while the core is out of reset (see Resets). Data registers load only
+with their valid.
 
 Loop-delay line
 ~~~~~~~~~~~~~~~
@@ -395,6 +399,11 @@ buffers are LVT.
 
 Each tap group has its own clock gates at its centre, and every gate enable comes
 from a register beside the gate, because the gated clock reaches the gate early.
+Registers whose load enable would come straight from an input port (the lane's
+port registers and the tile's stage 2 symbol, delayed-symbol and command
+registers) load through an enable in front of D instead. A gate's enable check
+behind a port is left out of the block's Liberty view, so a hierarchical timing
+run of the next level could not see it, while the setup of a register is kept.
 Every gate enable includes the registered tile reset or clear, so gated registers
 take their reset values. Clock gates and synchronizers are wrapper modules around
 the kit's cells, and every gate has its test enable on ``scan_en``.

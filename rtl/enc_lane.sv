@@ -64,9 +64,6 @@ module enc_lane (
   logic        port_sample_valid;
   logic        port_err_sign;
   logic        port_err_valid;
-  logic        port_sym_clk;
-  logic        port_sample_clk;
-  logic        port_err_clk;
 
   always_ff @(posedge clk_core) begin
     port_sym_valid <= tx_sym_valid & !rtop;
@@ -74,37 +71,21 @@ module enc_lane (
     port_err_valid <= err_valid & !rtop;
   end
 
-  enc_clock_gate u_port_sym_gate (
-    .clk         (clk_core),
-    .enable      (tx_sym_valid),
-    .test_enable (scan_en),
-    .gated_clk   (port_sym_clk)
-  );
-
-  always_ff @(posedge port_sym_clk) begin
-    port_sym <= tx_sym;
+  // The port registers load through an enable in front of D, because a clock gate's
+  // enable check behind an input port is left out of the block's timing model.
+  always_ff @(posedge clk_core) begin
+    if (tx_sym_valid)
+      port_sym <= tx_sym;
   end
 
-  enc_clock_gate u_port_sample_gate (
-    .clk         (clk_core),
-    .enable      (rx_sample_valid),
-    .test_enable (scan_en),
-    .gated_clk   (port_sample_clk)
-  );
-
-  always_ff @(posedge port_sample_clk) begin
-    port_sample <= rx_sample;
+  always_ff @(posedge clk_core) begin
+    if (rx_sample_valid)
+      port_sample <= rx_sample;
   end
 
-  enc_clock_gate u_port_err_gate (
-    .clk         (clk_core),
-    .enable      (err_valid),
-    .test_enable (scan_en),
-    .gated_clk   (port_err_clk)
-  );
-
-  always_ff @(posedge port_err_clk) begin
-    port_err_sign <= err_sign;
+  always_ff @(posedge clk_core) begin
+    if (err_valid)
+      port_err_sign <= err_sign;
   end
 
   // register file and clock crossing
@@ -228,15 +209,17 @@ module enc_lane (
     .delayed_valid (line_valid)
   );
 
-  // spine registers, one copy per half
-  logic [1:0][15:0] spine_sym;
-  logic [1:0]       spine_sym_valid;
-  logic [1:0][15:0] spine_dsym;
-  logic [1:0]       spine_dsym_valid;
-  logic [1:0]       spine_err_sign;
-  logic [1:0]       spine_err_valid;
+  // spine registers
+  // One copy for each quarter of the array, which is two columns of tiles on both sides
+  // of the middle channel, so that no copy drives a wire across the whole array.
+  logic [3:0][15:0] spine_sym;
+  logic [3:0]       spine_sym_valid;
+  logic [3:0][15:0] spine_dsym;
+  logic [3:0]       spine_dsym_valid;
+  logic [3:0]       spine_err_sign;
+  logic [3:0]       spine_err_valid;
 
-  for (genvar h = 0; h < 2; h++) begin : g_spine
+  for (genvar h = 0; h < 4; h++) begin : g_spine
     logic sym_clk;
     logic dsym_clk;
     logic err_clk;
@@ -305,15 +288,18 @@ module enc_lane (
   assign hist_in = {hist_out[14:0], 5'd0};
 
   for (genvar i = 0; i < 16; i++) begin : g_tile
+    // bottom row west to east, top row east to west
+    localparam int QUARTER = ((i < 8) ? i : 15 - i) / 2;
+
     enc_tile u_tile (
       .clk_core      (clk_core),
       .rst_n         (!rtile[i]),
-      .sym_in        (spine_sym[i / 8]),
-      .sym_in_valid  (spine_sym_valid[i / 8]),
-      .dsym_in       (spine_dsym[i / 8]),
-      .dsym_in_valid (spine_dsym_valid[i / 8]),
-      .err_in_sign   (spine_err_sign[i / 8]),
-      .err_in_valid  (spine_err_valid[i / 8]),
+      .sym_in        (spine_sym[QUARTER]),
+      .sym_in_valid  (spine_sym_valid[QUARTER]),
+      .dsym_in       (spine_dsym[QUARTER]),
+      .dsym_in_valid (spine_dsym_valid[QUARTER]),
+      .err_in_sign   (spine_err_sign[QUARTER]),
+      .err_in_valid  (spine_err_valid[QUARTER]),
       .cfg_enable    (cfg_enable[i]),
       .cfg_pair      (cfg_pair[i]),
       .cfg_first     (cfg_first[i]),

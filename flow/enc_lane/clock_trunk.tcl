@@ -127,15 +127,16 @@ foreach iterm [$port_net getITerms] {
 }
 
 # The clk_core reset synchronizer sits by its port in the corner, out of reach of both
-# trees, so it moves into the channel beside the west group. In one run the tree builder
-# found no path to its first stage (CTS-0179) and left that clock pin open, so both stages
-# stay off the tree here and join the leaf net of rtop afterwards (cts_repair.tcl).
+# trees, so it moves into the channel beside the west group. Its stages go side by side:
+# with both on one point the tree builder dropped the first stage's clock pin (CTS-0179).
+set x [expr {round($strip_x + 20 * $dbu)}]
 foreach stage {u_stage1 u_stage2} {
   set inst [$block findInst u_core_reset_sync.$stage]
   if {$inst eq "NULL"} {
     utl::error FLW 755 "no u_core_reset_sync.$stage"
   }
-  $inst setLocation [expr {round($strip_x + 20 * $dbu)}] [expr {round($channel)}]
+  $inst setLocation $x [expr {round($channel)}]
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
 set west_x [expr {[tcl::mathop::+ {*}[lmap entry [dict get $groups west] {lindex $entry 0}]] / max(1, [llength [dict get $groups west]])}]
@@ -149,9 +150,6 @@ foreach inst [$block getInsts] {
       set tap_x $x
     }
   }
-}
-foreach stage {u_stage1 u_stage2} {
-  [[$block findInst u_core_reset_sync.$stage] findITerm CLK] disconnect
 }
 set roots {}
 set moved {}

@@ -4,25 +4,6 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
 
-# reset synchronizer
-# Its two stages join the leaf net of rtop, the register that its output feeds, which
-# hangs from the west tree without a gate.
-set block [ord::get_db_block]
-set leaf ""
-foreach inst [$block getInsts] {
-  if {[string match rtop* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    set leaf [[$inst findITerm CLK] getNet]
-  }
-}
-if {$leaf eq "" || $leaf eq "NULL"} {
-  utl::error FLW 760 "no clocked rtop register for the reset synchronizer"
-}
-foreach stage {u_stage1 u_stage2} {
-  [[$block findInst u_core_reset_sync.$stage] findITerm CLK] connect $leaf
-}
-utl::info FLW 760 "reset synchronizer clocked from [$leaf getName]"
-estimate_parasitics -placement
-
 # Every register and gate must have its clock pin on a net after the tree.
 set open_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -45,7 +26,9 @@ proc middle_arrival {pins} {
 # The tree builder leaves single buffers on long wires to registers that sit by their
 # ports at the die's edge, and their pins saw up to 290 ps of slew at SS. Loads of such a
 # net that lie more than LANE_CLOCK_WIRE from its driver get a buffer of their own at
-# their centre. The hand-built trunk and tile tree are left as they are.
+# their centre, also where every load is far (in L8 the pclk reset synchronizer and pready
+# by the south pins hung 131 um from a buffer in the channel, at 122 ps). The hand-built
+# trunk and tile tree are left as they are.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set reach [expr {$::env(LANE_CLOCK_WIRE) * $dbu}]
 
@@ -82,7 +65,7 @@ dict for {name net} $clock_nets {
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $driver] != 1 || [llength $loads] < 2} {
+  if {[llength $driver] != 1 || [llength $loads] < 1} {
     continue
   }
   lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
@@ -97,7 +80,7 @@ dict for {name net} $clock_nets {
       incr sum_y $y
     }
   }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+  if {[llength $far] == 0} {
     continue
   }
   set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]

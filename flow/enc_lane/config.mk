@@ -54,7 +54,7 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export LANE_SCAN_EN_FREE = 1
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 

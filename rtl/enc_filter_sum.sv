@@ -44,11 +44,15 @@ module enc_filter_sum (
     logic [51:0]      level2_b;
     logic [51:0]      level3;
     logic [51:0]      level4;
+    logic [7:0]       term_top;
+    logic             sum_top;
     logic             half_clk;
 
     always_comb begin
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 8; i++) begin
         term[i] = (sum_mask[8 * h + i] & sv4) ? psum[8 * h + i] : '0;
+        term_top[i] = term[i][25];
+      end
     end
 
     assign level1_a = compress(term[0], term[1], term[2]);
@@ -57,6 +61,12 @@ module enc_filter_sum (
     assign level2_b = compress(level1_b[51:26], term[6], term[7]);
     assign level3 = compress(level2_a[25:0], level2_a[51:26], level2_b[25:0]);
     assign level4 = compress(level3[25:0], level3[51:26], level2_b[51:26]);
+
+    // bit 25 is written in the order that synthesis builds it, the term bits first and
+    // then the carries into it level by level, because with no carry out of this bit
+    // synthesis regroups the adder tree's XOR chain and the equivalence check finds no
+    // common point to prove it through
+    assign sum_top = (^term_top) ^ (level1_a[51] ^ level1_b[51]) ^ (level2_a[51] ^ level2_b[51]) ^ level3[51];
 
     // the enable also covers the cycle after the last valid, so the register
     // returns to zero and holds zero while no symbol is valid
@@ -68,7 +78,7 @@ module enc_filter_sum (
     );
 
     always_ff @(posedge half_clk) begin
-      half_sum[h] <= level4[25:0];
+      half_sum[h] <= {sum_top, level4[24:0]};
       half_carry[h] <= level4[51:26];
     end
   end

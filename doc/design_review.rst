@@ -4,7 +4,8 @@ Design review
 The plan of the lane was reviewed twice from the requirements and the plan alone.
 Each row gives the failing case found, its severity, the fix now in the
 specification, and the test or run that covers it. Rows DR-1 to DR-11 come from
-the first review, rows DR-12 to DR-16 from the second. The covering runs are the
+the first review, rows DR-12 to DR-16 from the second, and row DR-17 from a review
+of the change to the input registers and the spine copies after the RTL freeze. The covering runs are the
 runs of the testbenches (``tb_enc_lane`` run ``NAME`` is written ``lane:NAME``) and
 the flow records under ``runs/``.
 
@@ -143,3 +144,21 @@ the flow records under ``runs/``.
      - medium
      - PREADY is low while the ``pclk`` domain is in reset.
      - ``lane:reset_apb``, ``lane:reset_both``
+   * - DR-17
+     - Flat timing (L7) read setup -25.6 ps at SS on the enable of the tile's
+       delayed-symbol clock gate, from a spine copy about 300 um away. The tile's
+       Liberty view gives ``dsym_in_valid`` only a register's setup and leaves out
+       the gate's check, so the top's own timing could not see it. The same holds
+       for ``sym_in_valid`` and ``coef_sel`` in the tile and for the lane's port
+       valids.
+     - high
+     - Registers whose enable comes from an input port load through an enable in
+       front of D (tile stage 2, lane port registers), with no change of latency.
+       The spine stands in four copies, one per quarter, each placed beside its
+       four tiles by the flow. The review found the change cycle-exact, including
+       the first cycle after ``cfg_enable`` rises, and estimated the gated share at
+       93.6% and the added idle clock power at 1.4 to 2.0 mW. It asked for placed
+       timing of the spine gates, whose enables now come from the port valid
+       register and the loop-delay line up to about 390 um away.
+     - every ``lane:`` and ``tile:`` run, the Liberty comparison of each level,
+       flat timing at SS and FF, the gating share (runs L9 onward)

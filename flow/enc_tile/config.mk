@@ -28,6 +28,7 @@ export POST_SYNTH_TCL = $(TILE_FLOW)/synth.tcl
 
 # floorplan
 export TILE_UTILIZATION = 58
+export TILE_OUTLINE = 50.760 122.040
 export TILE_ASPECT = 2.344
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl

@@ -650,6 +650,11 @@ class LaneRun:
         if not lane.presetn and self.apb_reset_seen is None:
             self.apb_reset_seen = m
         check = self.apb_reset_seen is not None and m >= self.apb_reset_seen + 1
+
+        # the response of an access phase that meets the assertion of presetn is open
+        falling = not lane.presetn and self.apb_rows and self.apb_rows[-1][0]["presetn"]
+        if falling and lane.psel and lane.penable:
+            check = False
         prdata, pready, pslverr = lane.apb_outputs()
         self.apb_rows.append((dict(inputs), prdata, pready, pslverr, check))
 

@@ -89,6 +89,24 @@ module tb_enc_lane;
   bit core_done = 1'b0;
   bit apb_done = 1'b0;
 
+  // handshake events seen at the ports
+  localparam int APPLY_WORD = 6;
+  localparam int COEF_CMD_WORD = 10;
+  localparam int FIRST_CYCLE = -1;
+  localparam int CYCLES = 8;
+
+  longint request_time [$];
+  bit     request_coef [$];
+  int     request_row [$];
+  bit     request_hit [$];
+  longint done_time [$];
+  bit     done_coef [$];
+  longint core_reset_time [$];
+  int     core_reset_row [$];
+  longint apb_reset_time [$];
+  int     apb_reset_row [$];
+  bit [15:0] position_hits [3][2][CYCLES];
+
   task automatic stop_fail(input string reason);
     $display("BENCH FAIL %s: %s", test, reason);
     $error("test %s failed", test);
@@ -294,6 +312,10 @@ module tb_enc_lane;
       if (target_ps > now_ps)
         #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
+      if (rst_core_n && !row[0]) begin
+        core_reset_time.push_back(target_ps);
+        core_reset_row.push_back(n);
+      end
       rst_core_n = row[0];
       tx_sym_valid = row[1];
       tx_sym = row[17:2];
@@ -324,6 +346,25 @@ module tb_enc_lane;
       compare("apb", m, "prdata", row[80:49], prdata);
     end
 
+    // request writes and completed handshakes
+    access = row[1] && row[2];
+    if (access && pready === 1'b1 && pslverr === 1'b0) begin
+      if (row[3] && row[16] && (row[15:6] == APPLY_WORD || row[15:6] == COEF_CMD_WORD)) begin
+        request_time.push_back(3000 + longint'(m) * PCLK_PS);
+        request_coef.push_back(row[15:6] == COEF_CMD_WORD);
+        request_row.push_back(m);
+        request_hit.push_back(1'b0);
+      end
+      if (!row[3] && row[15:6] == APPLY_WORD && prdata[0] === 1'b0) begin
+        done_time.push_back(3000 + longint'(m) * PCLK_PS);
+        done_coef.push_back(1'b0);
+      end
+      if (!row[3] && row[15:6] == COEF_CMD_WORD && prdata[8] === 1'b0) begin
+        done_time.push_back(3000 + longint'(m) * PCLK_PS);
+        done_coef.push_back(1'b1);
+      end
+    end
+
     if (apb_first_reset < 0 || m <= apb_first_reset)
       return;
 
@@ -334,7 +375,6 @@ module tb_enc_lane;
       report("CHECK", $sformatf("apb row %0d pready high while presetn is low", m));
 
     // outputs outside the access phase
-    access = row[1] && row[2];
     if (!access && pslverr !== 1'b0)
       report("CHECK", $sformatf("apb row %0d pslverr high outside an access phase", m));
     if (!(access && !row[3]) && prdata !== '0)
@@ -353,6 +393,10 @@ module tb_enc_lane;
       if (target_ps > now_ps)
         #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
+      if (presetn && !row[0]) begin
+        apb_reset_time.push_back(target_ps);
+        apb_reset_row.push_back(m);
+      end
       presetn = row[0];
       psel = row[1];
       penable = row[2];
@@ -367,6 +411,147 @@ module tb_enc_lane;
     end
   endtask
 
+  // reset positions in the handshakes
+  function automatic longint core_edges_until(input longint time_ps);
+    return time_ps < 1000 ? 0 : (time_ps - 1000) / period_ps + 1;
+  endfunction
+
+  function automatic longint pclk_edges_until(input longint time_ps);
+    return time_ps < 3000 ? 0 : (time_ps - 3000) / PCLK_PS + 1;
+  endfunction
+
+  // positions count from the pclk edge that raises the request: a reset asserted
+  // between pclk edges k and k + 1 after it lies in pclk cycle k (-1 before it), and
+  // a core reset is placed by its first clk_core edge under reset, numbered within
+  // the pclk cycle that holds that edge
+  function automatic int pclk_cycle(input longint request_ps, input longint time_ps);
+    if (time_ps <= request_ps)
+      return -1;
+    return int'(pclk_edges_until(time_ps - 1) - pclk_edges_until(request_ps));
+  endfunction
+
+  function automatic longint first_core_edge(input longint time_ps);
+    return 1000 + core_edges_until(time_ps) * period_ps;
+  endfunction
+
+  function automatic string core_position(input longint request_ps, input longint time_ps,
+                                          output int cycle, output int core);
+    longint edge_ps;
+
+    edge_ps = first_core_edge(time_ps);
+    cycle = pclk_cycle(request_ps, edge_ps);
+    core = int'(core_edges_until(edge_ps) - core_edges_until(request_ps + longint'(cycle) * PCLK_PS));
+    return $sformatf("pclk cycle %0d, first under reset at clk_core edge %0d of the cycle", cycle, core);
+  endfunction
+
+  // the handshake that a reset meets, from the first edge under reset: the last
+  // request written up to one pclk cycle later, not yet hit and not seen complete
+  function automatic int handshake_at(input longint time_ps);
+    int found;
+
+    found = -1;
+    foreach (request_time[i])
+      if (request_time[i] < time_ps + PCLK_PS)
+        found = i;
+    if (found < 0 || request_hit[found])
+      return -1;
+    foreach (done_time[i])
+      if (done_coef[i] == request_coef[found] && done_time[i] > request_time[found] && done_time[i] < time_ps)
+        return -1;
+    return found;
+  endfunction
+
+  task automatic report_resets();
+    string names [3] = '{"rst_core_n", "presetn", "both"};
+    string kinds [2] = '{"apply", "coef"};
+    int partner [$];
+    int apb_used [$];
+
+    foreach (apb_reset_time[j])
+      apb_used.push_back(0);
+
+    // a presetn assertion within one pclk cycle of a core one makes a pair
+    foreach (core_reset_time[i]) begin
+      int pair;
+
+      pair = -1;
+      foreach (apb_reset_time[j])
+        if (pair < 0 && !apb_used[j] && apb_reset_time[j] > core_reset_time[i] - PCLK_PS
+            && apb_reset_time[j] < core_reset_time[i] + PCLK_PS)
+          pair = j;
+      if (pair >= 0)
+        apb_used[pair] = 1;
+      partner.push_back(pair);
+    end
+
+    foreach (core_reset_time[i]) begin
+      longint first_ps;
+      int kind;
+      int found;
+      int cycle;
+      int core;
+      string where;
+
+      kind = partner[i] < 0 ? 0 : 2;
+      first_ps = first_core_edge(core_reset_time[i]);
+      if (kind == 2 && apb_reset_time[partner[i]] < first_ps)
+        first_ps = apb_reset_time[partner[i]];
+      found = handshake_at(first_ps);
+      where = kind == 2 ? $sformatf("both (presetn at pclk row %0d, rst_core_n at clk_core row %0d)",
+                                    apb_reset_row[partner[i]], core_reset_row[i])
+                        : $sformatf("rst_core_n at clk_core row %0d", core_reset_row[i]);
+      if (found < 0) begin
+        $display("RESET %s: no handshake in progress", where);
+        continue;
+      end
+      request_hit[found] = 1'b1;
+      where = {where, $sformatf(": %s handshake of pclk row %0d, ", kinds[request_coef[found]], request_row[found])};
+      if (kind == 2)
+        where = {where, $sformatf("presetn in pclk cycle %0d, ",
+                                  pclk_cycle(request_time[found], apb_reset_time[partner[i]]))};
+      where = {where, "rst_core_n in ", core_position(request_time[found], core_reset_time[i], cycle, core)};
+      $display("RESET %s", where);
+      if (cycle - FIRST_CYCLE < CYCLES && core < 16)
+        position_hits[kind][request_coef[found]][cycle - FIRST_CYCLE][core] = 1'b1;
+    end
+
+    foreach (apb_reset_time[j]) begin
+      int found;
+      int cycle;
+
+      if (apb_used[j])
+        continue;
+      found = handshake_at(apb_reset_time[j]);
+      if (found < 0) begin
+        $display("RESET presetn at pclk row %0d: no handshake in progress", apb_reset_row[j]);
+        continue;
+      end
+      request_hit[found] = 1'b1;
+      cycle = pclk_cycle(request_time[found], apb_reset_time[j]);
+      $display("RESET presetn at pclk row %0d: %s handshake of pclk row %0d, presetn in pclk cycle %0d",
+               apb_reset_row[j], kinds[request_coef[found]], request_row[found], cycle);
+      if (cycle - FIRST_CYCLE < CYCLES)
+        position_hits[1][request_coef[found]][cycle - FIRST_CYCLE][0] = 1'b1;
+    end
+
+    // one line for each reset, handshake and pclk cycle, listing the clk_core edges hit
+    foreach (position_hits[kind, handshake, cycle]) begin
+      string cores;
+
+      if (position_hits[kind][handshake][cycle] == '0)
+        continue;
+      cores = "";
+      for (int core = 1; core < 16; core++)
+        if (position_hits[kind][handshake][cycle][core])
+          cores = {cores, $sformatf(" %0d", core)};
+      if (kind == 1)
+        $display("HITS presetn %s pclk cycle %0d", kinds[handshake], cycle + FIRST_CYCLE);
+      else
+        $display("HITS %s %s pclk cycle %0d: clk_core edges%s", names[kind], kinds[handshake],
+                 cycle + FIRST_CYCLE, cores);
+    end
+  endtask
+
   task automatic final_checks();
     real rate;
     real residual_first;
@@ -375,6 +560,8 @@ module tb_enc_lane;
 
     if (checked_rows == 0)
       stop_fail("no row had its check bit set");
+
+    report_resets();
 
     if (valid_count > 0) begin
       rate = real'(valid_count) * 1.0e6 / (real'(last_valid_row - first_valid_row + 1) * period_ps);

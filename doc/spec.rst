@@ -404,6 +404,10 @@ port registers and the tile's stage 2 symbol, delayed-symbol and command
 registers) load through an enable in front of D instead. A gate's enable check
 behind a port is left out of the block's Liberty view, so a hierarchical timing
 run of the next level could not see it, while the setup of a register is kept.
+The spine copies' gates are the exception to a register beside the gate. Their
+enables come from the port valid registers and the loop-delay line, up to about
+390 um away, and the top's own timing checks them (at least 150 ps of slack after
+the clock tree in run L9).
 Every gate enable includes the registered tile reset or clear, so gated registers
 take their reset values. Clock gates and synchronizers are wrapper modules around
 the kit's cells, and every gate has its test enable on ``scan_en``.

@@ -5,7 +5,7 @@ The plan of the lane was reviewed twice from the requirements and the plan alone
 Each row gives the failing case found, its severity, the fix now in the
 specification, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the first review, rows DR-12 to DR-16 from the second, and row DR-17 from a review
-of the change to the input registers and the spine copies after the RTL freeze. The covering runs are the
+of the spine copies after the RTL freeze. The covering runs are the
 runs of the testbenches (``tb_enc_lane`` run ``NAME`` is written ``lane:NAME``) and
 the flow records under ``runs/``.
 
@@ -146,19 +146,20 @@ the flow records under ``runs/``.
      - ``lane:reset_apb``, ``lane:reset_both``
    * - DR-17
      - Flat timing (L7) read setup -25.6 ps at SS on the enable of the tile's
-       delayed-symbol clock gate, from a spine copy about 300 um away. The tile's
-       Liberty view gives ``dsym_in_valid`` only a register's setup and leaves out
-       the gate's check, so the top's own timing could not see it. The same holds
-       for ``sym_in_valid`` and ``coef_sel`` in the tile and for the lane's port
-       valids.
+       delayed-symbol clock gate in tiles 6 and 7, from a spine copy that the
+       placer had put about 300 um away, while the top's timing with the tile's
+       Liberty view read +3.6 ps. Each of the two spine copies drove eight tiles
+       across a whole row, and no script placed them.
      - high
-     - Registers whose enable comes from an input port load through an enable in
-       front of D (tile stage 2, lane port registers), with no change of latency.
-       The spine stands in four copies, one per quarter, each placed beside its
-       four tiles by the flow. The review found the change cycle-exact, including
-       the first cycle after ``cfg_enable`` rises, and estimated the gated share at
-       93.6% and the added idle clock power at 1.4 to 2.0 mW. It asked for placed
-       timing of the spine gates, whose enables now come from the port valid
-       register and the loop-delay line up to about 390 um away.
-     - every ``lane:`` and ``tile:`` run, the Liberty comparison of each level,
-       flat timing at SS and FF, the gating share (runs L9 onward)
+     - The spine stands in four copies, one for each quarter of the array, each
+       placed in the middle channel at the centre of its four tiles' input pins
+       by the flow. The Liberty comparison of each level showed that the tile's
+       view does carry the gate's enable check (``dsym_in_valid`` 33.3 ps in view
+       and block at SS), so the gap between flat and hierarchical timing comes
+       from what a view cannot carry: the block's own derates and input slew. A
+       change of the tile's input registers, first made for the gate check, was
+       withdrawn. The review found the spine mapping correct and asked for placed
+       timing of the spine gates, whose enables come from the port valid register
+       and the loop-delay line up to about 390 um away.
+     - every ``lane:`` run, flat timing at SS and FF, the Liberty comparison of
+       each level (runs L9 onward)

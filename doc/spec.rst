@@ -399,11 +399,6 @@ buffers are LVT.
 
 Each tap group has its own clock gates at its centre, and every gate enable comes
 from a register beside the gate, because the gated clock reaches the gate early.
-Registers whose load enable would come straight from an input port (the lane's
-port registers and the tile's stage 2 symbol, delayed-symbol and command
-registers) load through an enable in front of D instead. A gate's enable check
-behind a port is left out of the block's Liberty view, so a hierarchical timing
-run of the next level could not see it, while the setup of a register is kept.
 The spine copies' gates are the exception to a register beside the gate. Their
 enables come from the port valid registers and the loop-delay line, up to about
 390 um away, and the top's own timing checks them (at least 150 ps of slack after

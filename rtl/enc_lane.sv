@@ -64,6 +64,9 @@ module enc_lane (
   logic        port_sample_valid;
   logic        port_err_sign;
   logic        port_err_valid;
+  logic        port_sym_clk;
+  logic        port_sample_clk;
+  logic        port_err_clk;
 
   always_ff @(posedge clk_core) begin
     port_sym_valid <= tx_sym_valid & !rtop;
@@ -71,21 +74,37 @@ module enc_lane (
     port_err_valid <= err_valid & !rtop;
   end
 
-  // The port registers load through an enable in front of D, because a clock gate's
-  // enable check behind an input port is left out of the block's timing model.
-  always_ff @(posedge clk_core) begin
-    if (tx_sym_valid)
-      port_sym <= tx_sym;
+  enc_clock_gate u_port_sym_gate (
+    .clk         (clk_core),
+    .enable      (tx_sym_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_sym_clk)
+  );
+
+  always_ff @(posedge port_sym_clk) begin
+    port_sym <= tx_sym;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rx_sample_valid)
-      port_sample <= rx_sample;
+  enc_clock_gate u_port_sample_gate (
+    .clk         (clk_core),
+    .enable      (rx_sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_sample_clk)
+  );
+
+  always_ff @(posedge port_sample_clk) begin
+    port_sample <= rx_sample;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (err_valid)
-      port_err_sign <= err_sign;
+  enc_clock_gate u_port_err_gate (
+    .clk         (clk_core),
+    .enable      (err_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_err_clk)
+  );
+
+  always_ff @(posedge port_err_clk) begin
+    port_err_sign <= err_sign;
   end
 
   // register file and clock crossing

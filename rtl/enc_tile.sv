@@ -78,32 +78,48 @@ module enc_tile #(
   end
 
   // stage 2 data
-  // The symbol, delayed-symbol and command registers load through an enable in front
-  // of D rather than behind a clock gate, because their enables come straight from
-  // input ports: a gate's enable check behind a port is left out of the tile's timing
-  // model, so the top could not see it, while the setup of a register is kept.
+  logic        sym_clk;
+  logic        dsym_clk;
+  logic        command_clk;
   logic [15:0] sym2;
   logic [15:0] dsym2;
   logic        cwr2;
   logic [5:0]  ctap2;
   logic [17:0] cwdata2;
 
-  always_ff @(posedge clk_core) begin
-    if (sym_in_valid && cfg_enable)
-      sym2 <= sym_in;
+  enc_clock_gate u_sym_gate (
+    .clk         (clk_core),
+    .enable      (sym_in_valid & cfg_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sym_clk)
+  );
+
+  enc_clock_gate u_dsym_gate (
+    .clk         (clk_core),
+    .enable      (dsym_in_valid & cfg_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dsym_clk)
+  );
+
+  enc_clock_gate u_command_gate (
+    .clk         (clk_core),
+    .enable      (coef_sel),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge sym_clk) begin
+    sym2 <= sym_in;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (dsym_in_valid && cfg_enable)
-      dsym2 <= dsym_in;
+  always_ff @(posedge dsym_clk) begin
+    dsym2 <= dsym_in;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (coef_sel) begin
-      cwr2 <= coef_wr;
-      ctap2 <= coef_tap;
-      cwdata2 <= coef_wdata;
-    end
+  always_ff @(posedge command_clk) begin
+    cwr2 <= coef_wr;
+    ctap2 <= coef_tap;
+    cwdata2 <= coef_wdata;
   end
 
   // pair select

@@ -29,7 +29,7 @@ LANE_SETTINGS = $(LANE_FLOW)/config.mk $(LANE_FLOW)/setup.tcl $(LANE_ROOT)/const
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_ROOT)/design.json $(LANE_SETTINGS) $(LANE_FLOW)/synth_keep.tcl $(LANE_TILE_FILES)
 LANE_FLOORPLAN_INPUTS = $(LANE_SETTINGS) $(addprefix $(LANE_FLOW)/,outline.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
 	$(LANE_ROOT)/flow/common/scan.tcl
-LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/place_repair.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/spine_place.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_FLOW)/post_global_place.tcl \
+LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/place_repair.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/spine_place.tcl $(LANE_ROOT)/flow/common/port_buffers.tcl $(LANE_FLOW)/post_global_place.tcl \
 	$(LANE_ROOT)/flow/common/scan.tcl
 LANE_BACKEND_SETTINGS = $(LANE_SETTINGS) $(LANE_FLOW)/backend.mk
 LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_trunk.tcl

@@ -31,7 +31,8 @@ TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_ROOT)/designs/enc_tile.json $(TILE_ROOT)/
 	$(TILE_SETTINGS) $(TILE_FLOW)/synth.tcl
 TILE_FLOORPLAN_INPUTS = $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
 	$(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pdn_check.tcl $(TILE_COMMON)/scan.tcl
-TILE_GLOBAL_PLACE_INPUTS = $(TILE_SETTINGS) $(TILE_FLOW)/scan_stitch.tcl $(TILE_COMMON)/scan.tcl
+TILE_GLOBAL_PLACE_INPUTS = $(TILE_SETTINGS) $(TILE_FLOW)/scan_stitch.tcl $(TILE_COMMON)/scan.tcl \
+	$(TILE_FLOW)/post_global_place.tcl $(TILE_COMMON)/port_buffers.tcl
 TILE_PLACE_INPUTS = $(TILE_SETTINGS)
 TILE_BACKEND_SETTINGS = $(TILE_SETTINGS) $(TILE_FLOW)/backend.mk $(TILE_ROOT)/constraints/enc_tile.func.sdc
 TILE_CTS_INPUTS = $(TILE_BACKEND_SETTINGS) $(TILE_FLOW)/clock_gates.tcl $(TILE_FLOW)/cts.tcl

@@ -39,7 +39,7 @@ export TILE_M5_STRAPS = 0.12 0.072 5.4 0.3
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

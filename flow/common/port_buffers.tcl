@@ -1,6 +1,8 @@
-# The placer pulls port buffers towards their logic, so the APB buffers ended in the middle
-# channel and each south pin drove 130 um of wire at up to 0.40 ns of slew. Every buffer on
-# a port net goes back to 2 um inside its pin, and the wire beyond it is repaired.
+# The placer pulls port buffers towards their logic. In the top the APB buffers ended in
+# the middle channel, and each south pin drove 130 um of wire at up to 0.40 ns of slew. In
+# the tile the wire between an output's driver and its pin lay outside the timing view's
+# tables, which read clock to output up to 27 ps fast. Every buffer on a port net goes back
+# to 2 um inside its pin, and the wire beyond it is repaired.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -61,11 +61,13 @@ LANE_VIEWS_COMMAND = for corner in slow typical fast; do \
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed.
+# The build folder's path is left out of the command, so a build made in another folder
+# stays up to date where it is moved.
 # $(1) stage, $(2) inputs, $(3) stage before, $(4) result, $(5) command
 define lane_stage
 	@mkdir -p $(LANE_STAMPS)
 	@set -o pipefail; \
-	hash=$$( { yosys -V; openroad -version; echo '$(subst $(LANE_ROOT),.,$(5))'; cat $(2) $(if $(3),$(LANE_STAMPS)/$(3)); } | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$( { yosys -V; openroad -version; echo '$(subst $(LANE_ROOT),.,$(subst $(LANE_BUILD),BUILD,$(5)))'; cat $(2) $(if $(3),$(LANE_STAMPS)/$(3)); } | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(LANE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "enc_lane $(1) is up to date"; exit 0; \
 	fi; \

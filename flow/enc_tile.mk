@@ -66,12 +66,13 @@ TILE_VIEWS_COMMAND = for corner in slow typical fast; do \
 	done
 
 # A stage runs again only when the content of its inputs, the tools, its command or
-# the stage before it has changed. File dates play no part.
+# the stage before it has changed. File dates play no part. The build folder's path is left out
+# of the command, so a build made in another folder stays up to date where it is moved.
 # $(1) stage, $(2) inputs, $(3) stage before, $(4) result, $(5) command
 define tile_stage
 	@mkdir -p $(TILE_STAMPS)
 	@set -o pipefail; \
-	hash=$$( { yosys -V; openroad -version; echo '$(subst $(TILE_ROOT),.,$(5))'; cat $(2) $(if $(3),$(TILE_STAMPS)/$(3)); } | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$( { yosys -V; openroad -version; echo '$(subst $(TILE_ROOT),.,$(subst $(TILE_BUILD),BUILD,$(5)))'; cat $(2) $(if $(3),$(TILE_STAMPS)/$(3)); } | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "enc_tile $(1) is up to date"; exit 0; \
 	fi; \

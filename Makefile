@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci signoff clean \
-	flat-timing clock-skew power-ratios
+	flat-timing clock-skew power-workloads liberty-check
 
 all: bench
 
@@ -56,13 +56,17 @@ gating:
 ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
+# own checks on the signed-off databases, four at a time
+OWN_CHECKS = fourstate scan gating flat-timing clock-skew power-workloads liberty-check
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) tile-views
 	status=0; \
-	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --out build/signoff/enc_tile_record || status=1; \
+	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_tile_record || status=1; \
 	$(MAKE) lane-views || exit 1; \
-	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --out build/signoff/enc_lane_full || status=1; \
-	$(MAKE) -k fourstate scan gating flat-timing clock-skew power-ratios \
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full || status=1; \
+	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v || status=1; \
 	exit $$status
 
@@ -78,5 +82,11 @@ flat-timing:
 clock-skew:
 	bash scripts/flat_timing.sh skew
 
-power-ratios:
-	bash scripts/power_ratios.sh
+# Liberty views against each level's own timing, from sign-off's netlists and parasitics
+.PHONY: liberty-check
+
+liberty-check:
+	status=0; for corner in slow typical fast; do \
+		bash scripts/liberty_check.sh tile --corner $$corner || status=1; \
+		bash scripts/liberty_check.sh lane --corner $$corner || status=1; \
+	done; exit $$status

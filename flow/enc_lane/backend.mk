@@ -23,7 +23,10 @@ export LANE_SDC = $(LANE_ROOT)/constraints/enc_lane.func.sdc
 export HOLD_SLACK_MARGIN = 15
 
 # global route
+# The repair after global routing routes again after every buffer it adds. In run L9 it
+# took 27 minutes for 31 hold buffers, so repair waits for the extracted ECO.
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 export ADDITIONAL_GDS = $(LANE_ROOT)/build/enc_tile/results/6_final.gds

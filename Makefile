@@ -82,6 +82,12 @@ flat-timing:
 clock-skew:
 	bash scripts/flat_timing.sh skew
 
+# power of the three workloads from gate-level activity, the top's cells and every tile in place
+.PHONY: power-workloads
+
+power-workloads:
+	bash scripts/power_workloads.sh
+
 # Liberty views against each level's own timing, from sign-off's netlists and parasitics
 .PHONY: liberty-check
 

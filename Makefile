@@ -88,6 +88,12 @@ clock-skew:
 power-workloads:
 	bash scripts/power_workloads.sh
 
+# hand-off set of both levels, from what the views stages left
+.PHONY: handoff
+
+handoff:
+	bash scripts/handoff.sh
+
 # Liberty views against each level's own timing, from sign-off's netlists and parasitics
 .PHONY: liberty-check
 

@@ -80,7 +80,7 @@ flat-timing:
 	status=0; for corner in slow fast; do bash scripts/flat_timing.sh timing --corner $$corner || status=1; done; exit $$status
 
 clock-skew:
-	bash scripts/flat_timing.sh skew
+	status=0; for corner in slow typical fast; do bash scripts/flat_timing.sh skew --corner $$corner || status=1; done; exit $$status
 
 # power of the three workloads from gate-level activity, the top's cells and every tile in place
 .PHONY: power-workloads

@@ -36,7 +36,8 @@ LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FL
 LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/route_layers.tcl
 LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl
 LANE_FINAL_INPUTS = $(LANE_BACKEND_SETTINGS)
-LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl
+LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/views_model.sh $(LANE_FLOW)/views_model.tcl \
+	$(addprefix $(TILE_VIEWS)/,enc_tile.v enc_tile_slow.spef enc_tile_typical.spef enc_tile_fast.spef)
 
 LANE_SYNTH_COMMAND = $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 LANE_FLOORPLAN_COMMAND = $(LANE_ORFS) do-floorplan
@@ -57,7 +58,8 @@ LANE_FINAL_COMMAND = cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/6_1_fill.odb
 LANE_VIEWS_COMMAND = for corner in slow typical fast; do \
 		$(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			CORNERS=$$corner LANE_VIEWS_DIR=$(LANE_BUILD)/views || exit 1; \
-	done
+	done && \
+	bash $(LANE_FLOW)/views_model.sh $(LANE_BUILD)/views $(TILE_VIEWS) $(LANE_ROOT)/constraints/enc_lane.func.sdc $(LANE_BUILD)/logs
 
 # A stage runs again only when the content of its inputs, the tools, its command or
 # the stage before it has changed.

@@ -70,7 +70,7 @@ puts $report "top netlist $::env(FLAT_TOP_NETLIST)"
 puts $report "top parasitics [expr {$::env(FLAT_TOP_SPEF) eq "" ? "not read" : $::env(FLAT_TOP_SPEF)}]"
 puts $report "tile netlist $::env(FLAT_TILE_NETLIST)"
 puts $report "tile parasitics $::env(FLAT_TILE_SPEF), [llength $tile_names] instances"
-puts $report "registers $register_count, clk_core [dict size $arrivals], pclk $pclk_count (left out), reference tile $tile_reference"
+puts $report "registers $register_count, clk_core [dict size $arrivals], pclk $pclk_count (reported apart, no limit), reference tile $tile_reference"
 puts $report ""
 puts $report [format "%-24s %6s %8s %8s %8s %8s" group count min max mean spread]
 dict for {group times} $groups {
@@ -78,6 +78,8 @@ dict for {group times} $groups {
 }
 lassign [spread [dict values $arrivals]] count earliest latest mean range
 puts $report [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f" all $count $earliest $latest $mean $range]
+set pclk_times [lmap pin [all_registers -clock pclk -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
+puts $report [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f" pclk {*}[spread $pclk_times]]
 puts $report ""
 
 set ranked [lsort -real -decreasing -stride 2 -index 1 $arrivals]
@@ -92,10 +94,15 @@ foreach {time name} [lreverse [lrange $ranked end-19 end]] {
 puts $report ""
 
 # limits
-if {$count && $latest > $max_insertion} {
+# The limits hold at SS. Other corners are reported for the integration notes.
+if {$corner ne "slow"} {
+  set max_insertion none
+  set max_spread none
+}
+if {$count && $max_insertion ne "none" && $latest > $max_insertion} {
   problem [format "insertion %.1f ps over %s ps" $latest $max_insertion]
 }
-if {$count && $range > $max_spread} {
+if {$count && $max_spread ne "none" && $range > $max_spread} {
   problem [format "spread %.1f ps over %s ps" $range $max_spread]
 }
 set figures [format "%d registers, insertion %.1f to %.1f ps (limit %s), mean %.1f ps, spread %.1f ps (limit %s)" \

@@ -48,7 +48,6 @@ case "$corner" in
     fast) lib_corner=BC ;;
     *) fail "corner $corner is not slow, typical or fast" ;;
 esac
-[ "$check" = timing ] || [ "$corner" = slow ] || fail "the insertion and skew limits apply at slow only"
 # sign-off names its parasitics by corner
 case "$corner" in
     slow) extracted=SS ;;

@@ -51,4 +51,4 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_timing_model -library_name enc_lane_$corner -cell_name enc_lane $views/enc_lane_$corner.lib
+# The timing models are written from the flat design afterwards (views_model.sh).

@@ -50,8 +50,23 @@ if {[llength $bare] || $setup_miss || $hold_miss} {
     set x [expr {min(max($x, [$die xMin] / $dbu + 2.0), [$die xMax] / $dbu - 2.0)}]
     set y [expr {min(max($y, [$die yMin] / $dbu + 2.0), [$die yMax] / $dbu - 2.0)}]
     set buffer "port_[regsub -all {[\[\]]} $name _]"
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name $buffer -net_name ${buffer}_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # An output's buffer drives the pin alone, so the logic on the net keeps its own
+      # driver. Buffering the whole net put 18 loads behind a tile's scan_out buffer.
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+      set inst [odb::dbInst_create $block $master $buffer]
+      $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+      $inst setPlacementStatus PLACED
+      set net [$bterm getNet]
+      set pin_net [odb::dbNet_create $block ${buffer}_net]
+      $bterm disconnect
+      $bterm connect $pin_net
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $pin_net
+    } else {
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name $buffer -net_name ${buffer}_net
+    }
     utl::info FLW 762 "buffered $name"
   }
   repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose

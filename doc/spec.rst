@@ -365,6 +365,12 @@ from east to west in orientation S (rotated 180 degrees), so every tile faces th
 middle channel with its north edge. Tiles 7 and 8 meet across the middle channel
 at the east end.
 
+The tile is 50.760 x 122.040 um. The lane is 507.276 x 273.240 um
+(138,608.1 um2), with channels of 10.152 um between the tile columns, a middle
+channel of 20.52 um, strips of about 15 um at the west and east ends and 4.32 um
+at the south and north edges. The spine copies stand in the middle channel at the centre of their quarter's
+tile pins (x of about 71, 193, 315 and 436 um).
+
 ==========================  ====================================================
 region                      contents
 ==========================  ====================================================
@@ -388,14 +394,22 @@ and M5 pitch). They must also be multiples of the site (54 nm) and of the row
 Clock plan
 ----------
 
-``clk_core`` enters at the lower-left corner, runs on M7 up the west strip and on
-M6 along the middle channel to its centre. A balanced tree then reaches eight
-column points, and each feeds the clock pins of its two tiles and the top
-registers of that column. Every ``clk_core`` flip-flop in the lane sees its clock
-at most 595 ps after the port, and all of them lie within 100 ps of each other
-across both levels, at SS. The budget at SS is 200 ps inside the tile and 300 ps
-from the port to the tile pins, which leaves 95 ps for balancing and repair. Clock
-buffers are LVT.
+``clk_core`` enters at the lower-left corner. A trunk of SLVT buffers (BUFx12f, one
+at the pin and then at most every 100 um) runs up the west strip and east along the
+middle channel to its centre. From there a binary tree of equal branches reaches
+eight column points in the channel, and each drives the clock pins of the two tiles
+of its column, which face each other across the channel. The top's own registers
+hang from two root buffers, one tapped from the trunk where it passes the registers
+near the west ports and one at the trunk's end, and the tree builder builds their
+trees. Delay buffers on the roots balance the top's registers to the tile's
+registers, which the tile's sign-off places 218 ps after its clock pin at SS. Loads
+more than 60 um from their clock driver get a buffer of their own, and clock nets
+run on M4 to M7.
+
+Every ``clk_core`` flip-flop in the lane sees its clock at most 595 ps after the
+port, and all of them lie within 100 ps of each other across both levels, at SS.
+The budget at SS is 230 ps inside the tile and about 340 ps from the port to the
+tile pins, which leaves room for balancing and repair.
 
 Each tap group has its own clock gates at its centre, and every gate enable comes
 from a register beside the gate, because the gated clock reaches the gate early.

@@ -99,6 +99,26 @@ lines, the diagnosis and the fix of each deciding run.
      - 0
      - 3,586.9 um2, 28,298 cells
      - ``enc_tile/signoff_941ps.rst``
+   * - T9
+     - ``enc_tile``, input registers with an enable in front of D (withdrawn)
+     - routed, full sign-off
+     - +9.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - die 6,304.4 um2 (goal 6,195), 3,629.4 um2 of cells
+     - ``enc_lane/closure_941ps.rst``
+   * - T10
+     - ``enc_tile``, outline held at 50.760 x 122.040 um, port buffers at their pins
+     - routed, ECO, full sign-off, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - die 6,194.8 um2, 3,585.3 um2 of cells, 59.0% at the start of placement
+     - ``enc_lane/closure_941ps.rst``
    * - L1
      - ``enc_lane``
      - detailed placement
@@ -179,3 +199,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 (sign-off DRC passes)
      - die 138,610 um2, 8,445 cells at synthesis
      - ``enc_lane/signoff_941ps.rst``
+   * - L9
+     - ``enc_lane``, four spine copies placed by query, port buffers at their pins, tile T9
+     - clock tree; stopped in global routing
+     - +6.7 (tree, scan controls held at 0)
+     - 0
+     - +8.1 (tree)
+     - 0
+     - not run
+     - outline 507.3 x 277.6 um (tile T9)
+     - ``enc_lane/closure_941ps.rst``

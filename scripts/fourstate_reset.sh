@@ -67,6 +67,15 @@ else
     cell_files="$cells/asap7sc7p5t_SEQ_RVT_TT_220101_L.v"
 fi
 
+# Icarus rejects a bit select of an element picked by a loop index (enc_filter_sum's
+# term[i][25], "not allowed in a constant expression"), so that one expression is
+# compiled from a copy as the equal shift term[i] >> 25. The sources stay as they are.
+if grep -qx rtl/enc_filter_sum.sv <<< "$(tr -s ' ' '\n' <<< "$design")"; then
+    grep -q 'term\[i\]\[25\]' rtl/enc_filter_sum.sv || fail "enc_filter_sum no longer has term[i][25]"
+    sed 's/term\[i\]\[25\]/(term[i] >> 25)/' rtl/enc_filter_sum.sv > "$work/enc_filter_sum.sv"
+    design=$(sed "s#rtl/enc_filter_sum.sv#$work/enc_filter_sum.sv#" <<< "$design")
+fi
+
 # compile and run
 top=tb_fourstate_$level
 echo "fourstate $level:" $design

@@ -83,10 +83,15 @@ clock-skew:
 	status=0; for corner in slow typical fast; do bash scripts/flat_timing.sh skew --corner $$corner || status=1; done; exit $$status
 
 # power of the three workloads from gate-level activity, the top's cells and every tile in place
-.PHONY: power-workloads
+.PHONY: power-workloads power-workloads-tiles
+
+POWER_JOBS ?= 3
 
 power-workloads:
-	bash scripts/power_workloads.sh
+	bash scripts/power_workloads.sh --reuse --jobs $(POWER_JOBS)
+
+power-workloads-tiles:
+	bash scripts/power_workloads.sh --tiles-only --reuse --jobs $(POWER_JOBS)
 
 # hand-off set of both levels, from what the views stages left
 .PHONY: handoff

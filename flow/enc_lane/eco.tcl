@@ -35,11 +35,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# signal nets in the router's last markers
+# Markers that the router's last iterations could not clear are routed again here with
+# the nets around them.
+set marked {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 763 "no router report $report"
+}
+set stream [open $report]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string map {\\ {}} [string range $source 4 end]]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked $name $net
+      }
+    }
+  }
+}
+close $stream
+utl::info FLW 764 "[dict size $marked] signal nets in the router's markers"
+
 # Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {[llength $bare] || $setup_miss || $hold_miss} {
+if {[llength $bare] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   global_route -start_incremental
   foreach bterm $bare {
@@ -88,6 +111,7 @@ if {[llength $bare] || $setup_miss || $hold_miss} {
       }
     }
   }
+  set nets [dict merge $nets $marked]
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -209,3 +209,13 @@ lines, the diagnosis and the fix of each deciding run.
      - not run
      - outline 507.3 x 277.6 um (tile T9)
      - ``enc_lane/closure_941ps.rst``
+   * - L10
+     - ``enc_lane`` on T10, fixes of L8 and L9, extracted ECO
+     - routed, ECO, GDS, full sign-off
+     - -14.8
+     - -46.1
+     - +9.4
+     - 0
+     - 0 (router)
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``

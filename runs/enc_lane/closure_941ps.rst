@@ -1,0 +1,225 @@
+enc_lane closure at 941 ps
+==========================
+
+This record follows the misses of runs L7 and L8 (``signoff_941ps.rst``) class by class
+to the rebuild of both levels, runs T10 and L10. Run T9 (tile) and run L9 (top, stopped
+after the clock tree) were the trials between them.
+
+Open clock pin
+--------------
+
+L8's tree step left the clock pin of ``u_core_reset_sync.u_stage1`` without a net::
+
+    [WARNING CTS-0179] No paths found for pin u_core_reset_sync.u_stage1/CLK.
+
+``clock_trunk.tcl`` moves both stages of the core reset synchronizer from the corner
+into the channel, and it put both on the same point. The tree builder then returned a
+tree in which one of the two coincident sinks had no driver. Run on L8's placement in a
+scratch folder, the tree step repeats the warning and the open pin with the stages on
+one point, and gives neither with the second stage placed one cell width east:
+
+=========================  ==============================  ==============================
+stages                     CTS-0179                        ``u_stage1/CLK`` after the tree
+=========================  ==============================  ==============================
+on one point (L8)          1                               no net
+side by side               0                               ``clknet_1_0__leaf_clk_root_west_net_regs``
+=========================  ==============================  ==============================
+
+The script now places the stages side by side and leaves them on the west tree, as
+every other register. The reconnection to ``rtop``'s leaf after the tree, which L8's
+record proposed, is removed. The stop on any register clock pin without a net after the
+tree (FLW-0759) stays. The tool's part is that it drops a sink that shares its point
+with another without an error; the trigger was the script's overlapping placement.
+
+Broadcast spine and the tile's timing view
+------------------------------------------
+
+L7's flat timing read setup -25.6 ps at SS on the enable of ``u_dsym_gate`` in tiles 6
+and 7, from ``spine_dsym_valid[0]``, while the top's own timing with the tile's Liberty
+view read +3.6 ps. The two spine copies each drove the eight tiles of a row, so each
+spanned the whole channel, and no script placed them.
+
+The spine now stands in four copies, one for each quarter of the array (two columns of
+tiles on both sides of the middle channel). ``spine_place.tcl`` finds each copy from
+the tile input pins, back through inverters and buffers to the registers and their
+clock gates, and places it in the middle channel at the centre of its four tiles' pins
+after global placement::
+
+    [INFO FLW-0776] spine copy of quarter 0: 92 cells at 71.0 um, 136.6 um
+    [INFO FLW-0776] spine copy of quarter 2: 92 cells at 314.6 um, 136.6 um
+    [INFO FLW-0776] spine copy of quarter 1: 92 cells at 192.8 um, 136.6 um
+    [INFO FLW-0776] spine copy of quarter 3: 107 cells at 436.4 um, 136.6 um
+
+The gates of the copies take their enables from the port valid register and the
+loop-delay line, up to about 390 um away. After the clock tree of L9 they had at least
+153.7 ps of slack (``g_spine[3].u_dsym_gate``), and the worst path into a copy's data
+register had 14.3 ps (``spine_dsym[50]``, from the loop-delay line).
+
+The diagnosis of L7 also blamed the tile's view for leaving out the gate's enable
+check. The new Liberty comparison (``scripts/liberty_check.sh``) measured the tile from
+every port and found that the view carries that check: ``dsym_in_valid`` has 33.3 ps of
+setup at SS in the view and in the block, whose worst end is ``u_dsym_gate/u_icg/ENA``.
+A change of the tile's input registers made for the gate check (T9) was therefore
+withdrawn. What separates flat from hierarchical timing at a tile's pins is what a view
+cannot hold: the block's own derates (up to 35.4 ps of setup at SS on the tile's
+inputs) and the earliest arrivals for hold (up to 29.2 ps at SS). The comparison also
+found the tile's maximum clock to output up to 27.3 ps fast on ``scan_out[1]`` and
+``hist_out``, where the port buffer stood far from its pin, so the tile's flow now
+moves every port buffer back to its pin, as the top's does.
+
+Slews
+-----
+
+L8 had 30 pins over the 320 ps limit at SS and 4 clock pins over 60 ps at TT. All of
+the data pins lay on nets of about 130 um that cross the south row of tiles through the
+centre column gap, between the APB pins and the register file in the middle channel,
+driven from one end::
+
+    _13897_/A  net3308  driver place3309 (BUFx3) at 249.8, 3.0 um   404 ps
+    input79/A  pwdata[3]  port at the south edge, buffer at 233.8, 127.7 um   399 ps
+
+The placer had pulled the port buffers towards their logic, and the repair after
+global routing saw one violation where extraction later read 30. The flow now moves
+every port buffer back to 2 um inside its pin after global placement and adds a
+repeater every 100 um (``repair_design -max_wire_length 100``) before timing repair.
+
+The clock pins over 60 ps were the ``pclk`` reset synchronizer and ``pready`` by the
+south pins, hung from a buffer 131 um away in the channel (122 ps), and ``rtile[3]``
+(61 ps). The far-load split after the tree skipped a net whose loads all lay far from
+its driver, and it now splits those too.
+
+Undecided registers
+-------------------
+
+The ``rtl`` check left the top bit of each half of the filter sum's carry-save stage
+undecided::
+
+    undecided registers u_filter_sum.half_sum[25]
+    undecided registers u_filter_sum.half_sum[51]
+
+The check ends in ``&fraig -x -C 100; &sat -a -z -C 100``. ``compress`` drops the carry
+out of bit 25, so every sum in that column feeds only the next XOR and the column is one
+parity of 13 inputs (eight term bits and five carries from bit 24). Synthesis regroups
+that parity by arrival time, and the RTL's adder tree shares no intermediate point with
+the netlist for the check to match. Run again on the check's remaining cone, ABC proves
+both equal from a limit of 400 conflicts (``Unsat calls 2 ... Ave conf = 321.0``) and
+leaves them undecided at 100 to 300.
+
+The RTL now writes bit 25 as that parity in the order in which synthesis builds it
+(term bits, then the carries level by level), which is bit-exact with the adder tree
+(a Yosys equivalence proof of the two module versions proves all 1,306 points). On a
+netlist synthesized from it the check reports 1,801 of 1,801 registers' next states
+equal to the RTL, and it fails on a copy of that netlist with the driver of
+``g_half[0].sum_top`` changed from XNOR to XOR.
+
+Per-tap access
+--------------
+
+The lane's default mutant draw left three survivors in the coefficient access: tile 5
+tap 29 write stuck at 0, tile 2 group 0 ``we3`` stuck at 1, and tile 10
+``read_data[12]`` stuck at 0. The ``coef`` run now ends with a write and read-back of
+all 512 taps: every tile is disabled and enabled again to empty its history, errors keep
+the coefficient gates opening with FREEZE at 0 but no symbols, and each tap gets a value
+built from its tile and tap index with a walking bit, read twice, then the inverse, read
+once. The default draw now catches 30 of 30 and 20 of 20:
+
+==================================  ==========================================================
+survivor                            first mismatch
+==================================  ==========================================================
+tile 5 tap 29 write stuck at 0      apb row 9411, expected 0xfffe3515, got 0xe0
+tile 10 ``read_data[12]`` at 0      expected 0xfffe1216, got 0xfffe0216
+tile 2 group 0 ``we3`` stuck at 1   second read of one tap, expected 0x1a4b4, got 0x27a7
+==================================  ==========================================================
+
+The twelve runs take 27.5 s together (7.0 s before). A second draw (``--seed 2``)
+catches 29 of 30 and 17 of 20, and its four survivors are outside the coefficient
+access (``dsym2[10]`` stuck at 1 in tile 11, the core synchronizer's ``!test_mode``
+stuck at 1, tile 10 ``rst_n`` stuck at 1 in the ``en2`` logic, tile 8 ``update`` stuck
+at 1). They were not worked on.
+
+Power method
+------------
+
+The idle and partial-load ratios of L7 (1.5% and 12.4%) came from OpenSTA's propagated
+activity, whose full load read 725 mW against sign-off's 151.8 mW. All three figures now
+come from sign-off's own power check on gate-level activity of the final netlists with
+extracted parasitics at TT (``scripts/power_workloads.sh``). The top's power check counts
+every tile as a macro of fixed power, so each of the 16 tiles is also run in place: the
+tile's final database at its instance of the lane testbench, over the lane run's
+window, 48 runs in all. Each workload's total is the top's cells plus the 16 tiles.
+
+========  =========  ===========  ==========  ======  =====
+workload  top (mW)   tiles (mW)   total (mW)  ratio   limit
+========  =========  ===========  ==========  ======  =====
+full       8.292      254.226      262.518
+idle       2.933        7.691       10.624    4.0%    16%
+partial    4.639       37.751       42.390    16.1%   30%
+========  =========  ===========  ==========  ======  =====
+
+(T10 and L10.) In the partial-load runs of the eight disabled tiles (8 to 15), none of
+the 416 multiplier inputs of each tile toggled over 468.7 to 3,104.4 ns. The full-load
+figure is above the 151.8 mW that the top's own sign-off reports, because that check
+counts each tile with the 9.05 mW of the tile's own bench, whose stream is lighter than
+the lane workload (15.6 to 16.0 mW per tile in place).
+
+Runs T10 and L10
+----------------
+
+T10 rebuilt the tile with the freeze RTL, the outline held at 50.760 x 122.040 um and
+the port buffers at their pins: SIGNOFF PASS with setup +11.7 ps at SS, hold +6.6 ps at
+FF, 9.05 mW, die 6,194.8 um2, and the release run passes as well. L10 rebuilt the top
+on T10 with the four spine copies, the reset synchronizer side by side, the port
+buffers at their pins, repeaters every 100 um and no repair inside global routing.
+Global routing ended without overflow (259,351 um). Detailed routing reached 0
+violations after a run of iterations at 3 M3 spacing markers against VSS in the middle
+channel (97 minutes with the machine shared). Extraction before the ECO read setup
+-176.4 ps on the delayed-symbol path to the east spine copy, which the repair after
+global routing would have seen earlier. The ECO's repair brought it to -14.8 ps.
+
+=========================================  ======================  ==========================
+figure                                     L8                      L10
+=========================================  ======================  ==========================
+setup at SS, tile views (sign-off)         +33.4 ps                -14.8 ps, 7 endpoints
+setup at SS, flat                          +15.2 ps                -14.8 ps, 17 endpoints
+hold at FF, flat                           +3.0 ps                 +2.6 ps
+hold at FF, tile views                     +3.0 ps                 +9.4 ps
+open clock pins                            1                       0
+pins over the slew limit at SS             30, worst 0.40 ns       26, worst 0.352 ns
+clock pins over 60 ps at TT                4, worst 122 ps         6, worst 149 ps
+clk_core insertion at SS, flat             502.4 to 573.9 ps       472.2 to 598.9 ps
+gated flops, SLVT cells                                            96.7%, 0.3%
+=========================================  ======================  ==========================
+
+The top's hierarchical and flat setup agree to the picosecond on the worst path. The
+five worst flat setup paths at SS all start at ``u_loop_delay.read_index[0]``, whose
+select reaches 109 mux cells, and end at the east copy's delayed-symbol registers::
+
+    -14.8  u_loop_delay.read_index[0] -> spine_dsym[50]
+     -7.5  u_loop_delay.read_index[0] -> spine_dsym[59]
+     -7.5  u_loop_delay.read_index[0] -> spine_dsym[48]
+     -7.4  u_loop_delay.read_index[0] -> spine_dsym[49]
+     -5.0  u_loop_delay.read_index[0] -> spine_dsym[54]
+
+Flat hold at FF passes at +2.6 ps, against +9.4 ps with the tile views: the tile's view
+cannot hold the earliest arrival inside the tile, and the five worst flat hold paths at
+FF all end on a tile's ``pair2`` register::
+
+     2.6  u_core_ctrl.cfg_pair[9]  -> g_tile[4].u_tile/pair2[1]
+     3.2  u_core_ctrl.cfg_pair[24] -> g_tile[12].u_tile/pair2[0]
+     3.8  u_core_ctrl.cfg_pair[8]  -> g_tile[4].u_tile/pair2[0]
+     4.8  u_core_ctrl.cfg_pair[25] -> g_tile[12].u_tile/pair2[1]
+     6.0  u_core_ctrl.cfg_pair[6]  -> g_tile[3].u_tile/pair2[0]
+
+The open items of L10 and their causes:
+
+* The delayed symbol leaves the loop-delay line's 64-entry read and reaches the east
+  copy, about 390 um away, in one cycle. The next step is a read register at the
+  line's output with LOOP_DELAY one less, or a buffer tree on the read index before
+  placement.
+* The latest clocks are ``rtile[7]`` and ``rtile[8]`` (593.3 and 598.9 ps), the tile
+  reset copies at the east end, on a long leaf of the centre tree whose pins also see
+  the worst clock slew (149 ps at TT). The earliest are the loop-delay entries on the
+  west root (472 ps), about 40 ps ahead of the tiles' registers, which the west root's
+  balancing measured before routing. The spread is 126.7 ps against 100 ps.
+* The slews over the limit are on repeaters from the 100 um wire limit, driving
+  segments that routed longer than placed, and on ``scan_en`` to spine copy 0.

@@ -4,12 +4,12 @@ Integration notes
 The lane is delivered as the hard block ``enc_lane``, which contains 16 placed copies
 of the hard block ``enc_tile``. Chip integration places ``enc_lane`` once per lane and
 sees only its ports, which the Brambling-ENC interface document specifies. The outline
-follows from the tile. With the tile of run T9 (50.760 x 124.200 um) the lane is
-507.276 x 277.560 um.
+follows from the tile. With the tile of run T10 (50.760 x 122.040 um) the lane is
+507.276 x 273.240 um.
 
-Figures below come from the tile's sign-off of run T9 or from the run named beside
-them. Those marked "run L10" will come from the next top-level run, whose reports were
-not yet written.
+Figures below come from tile run T10 and top run L10 unless another run is named.
+T10 is signed off. L10 is not, so every top-level figure and the top's views come
+from a design that has not passed sign-off.
 
 Views
 -----
@@ -21,7 +21,7 @@ Each level's views are written from its final database,
    :header-rows: 1
 
    * - view
-     - tile file, run T9
+     - tile file, run T10
      - top file, run L10
      - make target
    * - GDS
@@ -49,21 +49,53 @@ Each level's views are written from its final database,
      - ``enc_lane.sdc``
      - ``tile-views``, ``lane-views``
 
-The tile's views come from run T9, whose database has the SHA-256 beginning
-``2e85dffe5e09`` recorded in its sign-off report. The top's views will come from run
-L10. T9 passes every check of the tile's sign-off that applies except the die-area
-goal (6,304.4 um2 against at most 6,195 um2), because the tile is 124.200 um high
-against the 122.040 um of its floorplan settings.
+The tile's views, in ``build/enc_tile/views``, come from run T10, whose database has
+the SHA-256 beginning ``cd73f0cae338`` recorded in its sign-off report. T10 passes
+every check of the tile's sign-off that applies, and its release run passes as well.
+Its die area is 6,194.8 um2, which meets the goal of at most 6,195 um2.
 
-Each Liberty corner is written in an OpenROAD session of its own, because with several
-corners loaded every view takes the slow corner's clock-to-output. The clock ports
-carry no driving cell in the views, so the chip's own tree drives them without an
-extra buffer in every arc. The tile's views keep ``scan_en`` free, so its model keeps
-the shift arcs. The top's views hold ``scan_en`` and ``test_mode`` at 0.
+.. list-table::
+   :header-rows: 1
+
+   * - figure, T10
+     - SS
+     - TT
+     - FF
+   * - setup slack, functional (ps)
+     - +11.7
+     - +58.0
+     - +81.1
+   * - hold slack, functional (ps)
+     - +29.6
+     - +15.1
+     - +6.6
+
+The top's views, in ``build/enc_lane/views``, come from run L10, which is not signed
+off. Sign-off of L10 (``build/signoff/enc_lane_full``) reports the following, and each
+item is open in the project's list of pending sign-off items:
+
+* setup slack of -14.8 ps at SS on 7 endpoints, the delayed symbol from the loop-delay
+  line's read to the east spine copy (``u_loop_delay.read_index[0]`` to
+  ``spine_dsym[50]``),
+* 26 pins over the slew limit at SS, worst 352 ps,
+* 6 clock pins over 60 ps of slew at TT, worst 149 ps (``rtile[8]``),
+* a ``clk_core`` insertion spread of 126.7 ps at SS, given under Clocking.
+
+The L10 views therefore come from a design that is not signed off.
+
+Each tile Liberty corner is written in an OpenROAD session of its own, because with
+several corners loaded every view takes the slow corner's clock-to-output. The top's
+Liberty models are written by ``flow/enc_lane/views_model.sh``, one OpenSTA session per
+corner, from the final netlists and parasitics of both levels read flat. A model built
+over the tile views would inherit what those views leave out, the input slew at a tile
+pin and the tile's earliest clock-to-output. The clock ports carry no driving cell in
+the views, so the chip's own tree drives them without an extra buffer in every arc.
+The tile's views keep ``scan_en`` free, so its model keeps the shift arcs. The top's
+views hold ``scan_en`` and ``test_mode`` at 0.
 
 The kit has one set of RC rules, so the three SPEF files of a level hold the same
-extraction and differ only in their header. Sign-off reads 17.23 pF of wire
-capacitance in the tile at SS, TT and FF alike. The top's SPEF covers only its own
+extraction and differ only in their header. Sign-off reads 17.56 pF of wire
+capacitance in the T10 tile at SS, TT and FF alike. The top's SPEF covers only its own
 nets. A flat run of the lane reads each tile's SPEF with ``read_spef -path`` for its
 instance (``g_tile[i].u_tile``), as ``scripts/flat_timing.sh`` does. The top's GDS
 holds the 16 tiles' GDS merged.
@@ -107,57 +139,73 @@ delivering ``clk_core`` to their pins with equal delay.
 
 Insertion is the late rising arrival from the lane's clock pin to the clock pin of
 each flip-flop, over the top's and all 16 tiles' flip-flops for ``clk_core`` and over
-the top's ``pclk`` flip-flops, since no tile receives ``pclk``.
+the top's ``pclk`` flip-flops, since no tile receives ``pclk``. The figures below come
+from a flat timing run of L10 with the T10 tile in every instance, at each corner with
+that corner's parasitics of both levels (``scripts/flat_timing.sh``).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
+     - flip-flops
      - earliest (ps)
      - latest (ps)
      - mean (ps)
      - skew (ps)
    * - ``clk_core``
      - SS
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 29,741
+     - 472.2
+     - 598.9
+     - 534.9
+     - 126.7
    * - ``clk_core``
      - TT
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 29,741
+     - 372.3
+     - 486.4
+     - 428.2
+     - 114.1
    * - ``clk_core``
      - FF
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 29,741
+     - 319.8
+     - 428.5
+     - 372.0
+     - 108.7
    * - ``pclk``
      - SS
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 136
+     - 206.1
+     - 378.9
+     - 280.4
+     - 172.8
    * - ``pclk``
      - TT
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 136
+     - 152.1
+     - 298.8
+     - 210.0
+     - 146.7
    * - ``pclk``
      - FF
-     - run L10
-     - run L10
-     - run L10
-     - run L10
+     - 136
+     - 125.2
+     - 257.8
+     - 174.3
+     - 132.6
 
-Inside the tile, measured from its own clock pin in T9, the mean arrival is 221.2 ps
-at SS, 162.5 ps at TT and 130.8 ps at FF, with 18.0 ps of skew. Its port registers
-lie within 9.7 ps of that mean at SS. The top's tree is balanced to a tile insertion
+L10 fails both ``clk_core`` limits at SS. The latest arrival (598.9 ps) is 3.9 ps over
+595 ps, and the skew is 126.7 ps against 100 ps. The latest flip-flops are the tile
+reset copies ``rtile[8]`` and ``rtile[7]`` at the east end, on a long leaf of the
+centre tree. The earliest are the entries of the loop-delay line on the west root,
+about 40 ps ahead of the tiles. Within the tiles the skew is 24.3 ps at SS in every
+instance, and the tiles' mean arrivals lie between 528.7 and 542.6 ps.
+
+Inside the tile, measured from its own clock pin in T10, the mean arrival is 218.2 ps
+at SS, 161.1 ps at TT and 130.1 ps at FF, with 24.9 ps of skew. Its port registers
+lie within 9.3 ps of that mean at SS. The top's tree is balanced to a tile insertion
 of 218 ps.
 
 Ports
@@ -274,10 +322,13 @@ and writes APPLY. APPLY reads 1 until the core has loaded the new image.
 Power
 -----
 
-Power is signed off at TT on the final netlists of both levels with their extracted
-parasitics. Sign-off's power check runs once per workload, each time on the
-gate-level activity of the testbench's run of that workload, over a window of the
-run that the sign-off configuration of the workload names.
+Power is taken at TT on the final netlists of both levels with their extracted
+parasitics, by sign-off's power check on the gate-level activity of the testbench's
+run of each workload, over the window of the run that the workload's sign-off
+configuration names. The top's own cells are computed once per workload, and each of
+the 16 tiles is computed in place with its own activity from the same run, which
+makes 48 tile runs. The figures below are from L10 with the T10 tile
+(``build/power_lane.log``).
 
 .. list-table::
    :header-rows: 1
@@ -285,26 +336,34 @@ run that the sign-off configuration of the workload names.
    * - workload
      - testbench run
      - traffic
-     - power at TT (mW)
+     - top cells (mW)
+     - 16 tiles (mW)
+     - total at TT (mW)
      - share of full load
      - limit
    * - full load
      - ``workload``
      - symbols and errors at full rate
-     - run L10
+     - 8.292
+     - 254.226
+     - 262.518
      - 100%
      -
    * - idle (low-power idle)
      - ``idle``
      - no symbol or error valid, coefficients held
-     - run L10
-     - run L10
+     - 2.933
+     - 7.691
+     - 10.624
+     - 4.0%
      - 16%
    * - partial load (2.5GBASE-T)
      - ``partial``
      - valids about one cycle in five, 8 tiles enabled
-     - run L10
-     - run L10
+     - 4.639
+     - 37.751
+     - 42.390
+     - 16.1%
      - 30%
 
 .. list-table::
@@ -313,19 +372,23 @@ run that the sign-off configuration of the workload names.
    * - figure
      - limit
      - result
-   * - multiplier input toggles in the disabled tiles, partial load
+   * - multiplier input toggles in the disabled tiles (8 to 15), partial load
      - none
-     - run L10
-   * - flip-flops behind clock gates, both levels
+     - 0 of 416 inputs in each tile
+   * - flip-flops behind clock gates
      - at least 92%
-     - run L10
+     - 96.7% in the lane, 96.8% in the tile
    * - SLVT cells, both levels
      - at most 28%
-     - run L10
+     - 0.3%
 
-The tile alone reads 9.131 mW at TT on its own testbench's stream run in T9. Sign-off
-takes the activity from a simulation without cell delays, so glitch power is left
-out.
+The top's own sign-off reports 153.1 mW at full load, 147.7 mW idle and 149.4 mW at
+partial load. Those figures count each tile as a block at the 9.05 mW that the tile
+reads on its own testbench in T10, whatever the workload, so 144.8 mW of each is the
+same tile figure. The in-place runs use the activity that each tile sees in the lane,
+which is 15.6 to 16.0 mW per tile at full load and 0.48 mW idle, so the shares above
+are taken from them. Sign-off takes the activity from a simulation without cell
+delays, so glitch power is left out.
 
 Power grid
 ----------
@@ -345,22 +408,22 @@ apart and landing on M9.
    :header-rows: 1
 
    * - rail
-     - tile, T9 (limit 0.5%)
-     - top, run L10 (limit 2.5%)
+     - tile, T10 (limit 0.5%)
+     - top, L10 (limit 2.5%)
      - sum (limit 3%)
    * - VDD
-     - 0.26% (1.82 mV)
-     - run L10
-     - run L10
+     - 0.21% (1.49 mV)
+     - 0.75% (5.25 mV)
+     - 0.96%
    * - VSS
-     - 0.25% (1.77 mV)
-     - run L10
-     - run L10
+     - 0.24% (1.66 mV)
+     - 0.80% (5.58 mV)
+     - 1.04%
 
 The tile's drop is computed with ideal supplies at its 23 M6 pin shapes of each rail.
-The bump sources were generated for the 273.240 um high outline of the earlier tile
-and not again for T9's 277.560 um, so the committed bump array lies 2.16 um south of
-the centre of the present outline.
+The top's drop is the worst static drop from the modelled bumps
+(``build/signoff/enc_lane_full/ir``). The bump sources were generated for the
+507.276 x 273.240 um outline, which is the outline of L10.
 
 Test
 ----
@@ -383,7 +446,7 @@ The ``pclk`` flip-flops form chain 8.
    * - chain
      - ports
      - clock
-     - cells per tile (T9)
+     - cells per tile (T10)
      - top cells (L10)
      - length
    * - 0, 1, 3, 4, 6
@@ -405,13 +468,31 @@ The ``pclk`` flip-flops form chain 8.
      - 134
      - 134
 
-The top's counts come from the stitching report of L10's placement and must be read
-again from its final netlist. Sign-off times the shift mode of each level at every
-corner (T9: setup slack 5,338 ps at SS, hold slack 8.9 ps at FF). ``make scan``
-shifts a pattern through every chain of the final netlists, the tile's in Icarus and
-the lane's in Verilator. The tile's placement check (``make tile-check``) traces every
-chain from its ``scan_in`` to its ``scan_out``. The shift simulation of T9 and L10 is
-still to run.
+The top's counts come from the scan chain report of L10
+(``build/enc_lane/reports/scan_chains.txt``). Sign-off times the shift mode of each
+level at every corner (T10: setup slack 5,329 ps at SS, hold slack 6.6 ps at FF).
+``make scan`` shifts a pattern through every chain of the final netlists, the tile's
+in Icarus and the lane's in Verilator. The tile's placement check (``make
+tile-check``) traces every chain from its ``scan_in`` to its ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan cells
+     - shifts
+     - result
+   * - tile, T10
+     - 8 of 8
+     - 1,755
+     - 472
+     - pass
+   * - lane, L10
+     - 9 of 9
+     - 29,873
+     - 7,488
+     - pass
 
 Timing views
 ------------
@@ -451,14 +532,79 @@ budget that replaces it. The lane's own sign-off times the APB gates. Sign-off h
 ``scan_en`` must therefore change only between patterns, settled at the pin by the
 lane's mean clock arrival of the first edge of the new mode.
 
+Liberty comparison
+~~~~~~~~~~~~~~~~~~
+
+``scripts/liberty_check.sh`` times each arc of a level's Liberty view against the
+level's own netlist and parasitics in the same corner, with a tolerance of 2 ps. A
+clock-to-output max arc fails where the view is faster than the block. A clk-q min arc
+where the block is earlier than the view is reported as a budget, which the next
+level's hold margin must cover.
+
+The T10 tile view fails at SS on 4 arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - view (ps)
+     - block (ps)
+     - difference (ps)
+   * - ``clk_core`` to ``scan_out[1]``, fall
+     - 288.4
+     - 309.9
+     - -21.5
+   * - ``clk_core`` to ``scan_out[1]``, rise
+     - 290.5
+     - 317.9
+     - -27.4
+   * - ``clk_core`` to ``scan_out[3]``, fall
+     - 295.1
+     - 297.7
+     - -2.6
+   * - ``clk_core`` to ``scan_out[3]``, rise
+     - 296.4
+     - 299.6
+     - -3.2
+
+The tile's ECO buffers the whole net of a bare scan output, so the port buffer also
+drives the 18 internal loads of that net and the model does not see them. The top's
+ECO now buffers the pin alone, and the tile's ECO takes the same change at its next
+build. The failure is open in the list of pending sign-off items. The same comparison
+at SS gives these margins for the tile view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, T10 at SS
+     - ps
+   * - block's earliest arrival ahead of the view, clk-q min arcs (hold budget)
+     - up to 38.3
+   * - block over the view with the SDC's derates, clk-q max arcs
+     - up to 43.3
+   * - block over the view with the SDC's derates, clk-q min arcs
+     - up to 57.4
+   * - block over the view with the SDC's derates, hold arcs
+     - up to 20.6
+   * - block over the view with the SDC's derates, setup arcs
+     - up to 36.8
+
+The tile's TT and FF views were not compared. The comparison of the L10 lane views
+had not finished when these notes were updated, so it gives no figures here.
+
 What was not run or checked
 ---------------------------
 
-* The top's views, its sign-off and every figure marked run L10 were not available
-  when these notes were written. The hand-off script ran on the T9 tile alone and
-  stopped on the top, whose views at the time came from an earlier run than its
-  final database.
-* T9 misses the tile's die-area goal, as given under Views.
+* L10 is not signed off. Its setup slack, slews and clock spread are listed under
+  Views and Clocking, and the top's views come from that design.
+* The release run of the top was not made, because L10 is not signed off.
+* One ``make signoff`` from an empty ``build/`` was not run.
+* The hand-off script was not run on T10 and L10, so ``build/handoff`` holds no set
+  for them.
+* The tile's ECO fix for bare output ports waits for the next tile build, so the T10
+  view keeps the 4 failing ``scan_out`` arcs.
+* The comparison of the lane's Liberty views against the flat design had not
+  finished.
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The gate checks that the views
   leave out are listed under Timing views.
@@ -467,4 +613,3 @@ What was not run or checked
 * The kit has no antenna rules, so sign-off's antenna check does not apply.
 * Only scan shift is constrained and simulated. No capture mode, test patterns or
   fault coverage are part of this hand-off.
-* The bump sources were not regenerated for the T9 outline.

@@ -599,8 +599,8 @@ What was not run or checked
   Views and Clocking, and the top's views come from that design.
 * The release run of the top was not made, because L10 is not signed off.
 * One ``make signoff`` from an empty ``build/`` was not run.
-* The hand-off script was not run on T10 and L10, so ``build/handoff`` holds no set
-  for them.
+* ``make handoff`` ran on T10 and L10 and collected 22 files
+  (``HANDOFF PASS``), but the set it hands off holds a top that is not signed off.
 * The tile's ECO fix for bare output ports waits for the next tile build, so the T10
   view keeps the 4 failing ``scan_out`` arcs.
 * The comparison of the lane's Liberty views against the flat design had not

@@ -61,7 +61,7 @@ channels between columns and a middle channel of 20.52 um.
 | no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L10, T10 in place |
 | scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells) | T10, L10 |
 | four-state reset run | no unknown output | pass at both levels | `make fourstate` |
-| Liberty views against the blocks | no arc kinder | tile: 4 scan_out arcs kinder (pending); top: see pending | T10, L10 |
+| Liberty views against the blocks | no arc kinder than 2 ps | tile: 4 scan_out arcs up to 27.4 ps; top: 16 scan_out arcs up to 5.0 ps, functional ports within 2 ps (SS) | T10, L10 |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
 | mutants | 26 of 30, 14 of 20 control | tile 30/30, 20/20; lane 30/30, 20/20 | `make mutants` |
 

@@ -216,6 +216,6 @@ lines, the diagnosis and the fix of each deciding run.
      - -46.1
      - +9.4
      - 0
-     - 0 (router)
+     - 0 (sign-off DRC passes)
      - die 138,608.1 um2
      - ``enc_lane/closure_941ps.rst``

@@ -223,3 +223,19 @@ The open items of L10 and their causes:
   balancing measured before routing. The spread is 126.7 ps against 100 ps.
 * The slews over the limit are on repeaters from the 100 um wire limit, driving
   segments that routed longer than placed, and on ``scan_en`` to spine copy 0.
+
+Sign-off of L10
+---------------
+
+``signoff run signoff/enc_lane.toml -j 8 --record`` took 46 minutes with the machine
+shared. It passed DRC (286 of the 1,428 windows, no marker outside the 18 rules that
+stock blocks break too), LVS, routing, placement, grid, parasitics, corners, macros,
+levels, the die-area goal (138,608.1 um2), bench, coverage and mutants, and the checks
+that L8 had failed on the open clock pin now pass: structure, equiv, rtl, crossings,
+constrained, gate-level simulation, power (152.7 mW with each tile at its own bench's
+figure) and IR (VDD 0.75%, VSS 0.80%). Those eight failed only because their rows of
+L8 were still in ``signoff/pending``, which the run asks to remove; the rows are gone.
+The misses are setup (-14.8 ps), slews and clock slews, listed with the clock spread,
+the flat timing and the Liberty comparison in ``signoff/pending``. With the current
+pending list every miss of L10 is listed. The run wrote L10's figures to
+``runs/signoff.csv`` although the top is not signed off.

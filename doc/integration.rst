@@ -603,8 +603,10 @@ What was not run or checked
   (``HANDOFF PASS``), but the set it hands off holds a top that is not signed off.
 * The tile's ECO fix for bare output ports waits for the next tile build, so the T10
   view keeps the 4 failing ``scan_out`` arcs.
-* The comparison of the lane's Liberty views against the flat design had not
-  finished.
+* The comparison of the lane's Liberty views against the flat design (L10) passes
+  every functional port within 2 ps at SS, TT and FF, and fails on the clock to
+  ``scan_out`` by up to 5.0 ps (SS), 3.3 ps (TT) and 2.4 ps (FF), listed in
+  ``signoff/pending``.
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The gate checks that the views
   leave out are listed under Timing views.

@@ -589,8 +589,10 @@ at SS gives these margins for the tile view:
    * - block over the view with the SDC's derates, setup arcs
      - up to 36.8
 
-The tile's TT and FF views were not compared. The comparison of the L10 lane views
-had not finished when these notes were updated, so it gives no figures here.
+At TT and FF the tile's views fail on the same four ``scan_out`` arcs. The L10 lane
+views agree with the flat design within 2 ps on every functional port at SS, TT and
+FF, and are kinder on the clock to ``scan_out`` by up to 5.0, 3.3 and 2.4 ps (reports
+in ``build/checks/liberty_check``).
 
 What was not run or checked
 ---------------------------

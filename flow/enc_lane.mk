@@ -34,9 +34,9 @@ LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/place_re
 LANE_BACKEND_SETTINGS = $(LANE_SETTINGS) $(LANE_FLOW)/backend.mk
 LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_trunk.tcl
 LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/route_layers.tcl
-LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl
+LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl $(LANE_ROOT)/flow/common/via_resistance.tcl
 LANE_FINAL_INPUTS = $(LANE_BACKEND_SETTINGS)
-LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/views_model.sh $(LANE_FLOW)/views_model.tcl \
+LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl $(LANE_ROOT)/flow/common/via_resistance.tcl $(LANE_FLOW)/views_model.sh $(LANE_FLOW)/views_model.tcl \
 	$(addprefix $(TILE_VIEWS)/,enc_tile.v enc_tile_slow.spef enc_tile_typical.spef enc_tile_fast.spef)
 
 LANE_SYNTH_COMMAND = $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -15,6 +15,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LANE_FLOW)/setup.tcl
 
 # parasitics
+source $::env(FLOW_COMMON)/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/enc_lane_$corner.spef

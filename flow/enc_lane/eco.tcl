@@ -312,7 +312,33 @@ if {[llength $bare] || [dict size $split] || [llength $clock_moves] || $setup_mi
   utl::info FLW 761 "[dict size $nets] nets are routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  # The router can stop in a later iteration on a pin that it finds without an access
+  # point (DRT-1231, on u_apb_regs.u_apply_ack_sync.u_stage2/SE in the first ECO of L11,
+  # although pin access had found one for every pin). The nets of that cell then lose
+  # their wires too and the router runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "router names $pin, whose cell $name is not in the design"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 772 "router stopped on $pin without an access point; its cell's nets are routed again (attempt [expr {$attempt + 1}])"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

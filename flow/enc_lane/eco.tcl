@@ -280,11 +280,33 @@ if {[llength $bare] || [dict size $split] || [llength $clock_moves] || $setup_mi
   }
   utl::info FLW 769 "[llength $clock_moves] register clock pins moved, $count clock buffers added"
 
-  # Slews that the routed wires still break, with 10% in hand, and the 100 um wire
-  # limit of placement.
-  repair_design -slew_margin 10 -max_wire_length 100 -verbose
+  # Slews that the routed wires still break, with 10% in hand. The wire length limit is
+  # placement's business: with 100 um here, the repair measured 95 routed nets as long
+  # and buffered them, and the router then did not converge in the middle channel (the
+  # second ECO of L11: 491 markers after 64 iterations).
+  repair_design -slew_margin 10 -max_wire_length 1000 -verbose
   repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
-  detailed_placement
+  # Cells that the ECO neither added nor resized keep their places, so that legalizing
+  # the new buffers moves no clock gate or tree buffer, whose nets would be routed
+  # again beside the rails. Should that fail to legalize, every cell may move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 773 "[llength $locked] cells held in place while legalizing"
+  if {$failed} {
+    utl::warn FLW 774 "legalizing with the old cells held failed ($message); every cell may move"
+    detailed_placement
+  }
   check_placement -verbose
 
   # nets on new, resized or moved cells are routed again

@@ -219,3 +219,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 (sign-off DRC passes)
      - die 138,608.1 um2
      - ``enc_lane/closure_941ps.rst``
+   * - L11
+     - ``enc_lane``, ECO only on L10's route: select nets split, far clock pins moved, vias extracted with resistance
+     - ECO routing, not converged (stopped)
+     - not extracted after routing (the ECO's own repair read +0.8 ps on bare changed nets)
+     - not judged
+     - -0.2 before the ECO's repair
+     - 0 (global)
+     - 453 router markers (second attempt), 491 (first)
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``

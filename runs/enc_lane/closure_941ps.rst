@@ -239,3 +239,64 @@ The misses are setup (-14.8 ps), slews and clock slews, listed with the clock sp
 the flat timing and the Liberty comparison in ``signoff/pending``. With the current
 pending list every miss of L10 is listed. The run wrote L10's figures to
 ``runs/signoff.csv`` although the top is not signed off.
+
+Run L11: ECO on L10's route (not converged)
+-------------------------------------------
+
+L11 reran only the top's ECO stage on L10's routed database, with these changes to the
+ECO script (commits ``c3fe23d``, ``ca43053``, ``40e3ce2`` and ``dac4cbb``):
+
+* Each signal net with more than 48 loads and over 240 ps of routed slew at SS got one
+  buffer per group of at most 24 loads, placed at the group's centre. Seven nets were
+  found, the read and write selects of the loop-delay line; ``net3226`` (88 loads behind
+  one BUFx10) is the net on which L10's worst path spent 151.7 ps and whose far pins
+  carried the 0.335 ns slews at FF.
+* Register clock pins over 70 ps of slew at SS and more than 40 um from their leaf
+  driver moved to the nearest leaf of the ungated ``clk_core`` tree (``rtile[7]`` and
+  ``rtile[8]``, 137 and 176 um from their drivers, and the three ``spine_*_valid[1]``
+  registers), with a clock buffer beside a pin still more than 50 um away. A dry run on
+  L10's route read ``rtile[7..8]`` at 11 to 13 ps of clock slew and 539 to 547 ps of
+  insertion at SS, against 153 ps and 593 to 599 ps, which puts the spread across both
+  levels under 100 ps.
+* A slew repair on the extracted parasitics with 10% in hand.
+
+Two causes of disagreement with sign-off were found on the way:
+
+* The technology LEF gives the cut layers no resistance, so the flow's own extraction
+  (the ECO's and the views') counted every via at 0 ohm, where sign-off's parasitics
+  count them. ``flow/common/via_resistance.tcl`` now sets each cut layer's resistance
+  from the platform's RC table before the top's extraction; with it the ECO read hold
+  -0.2 ps at FF before its repair. The tile's extraction and
+  views take the same file at the tile's next build; T10 was extracted without it.
+* Nets that an ECO edit touches lose their annotated parasitics, and the repair then
+  times them with wire-load models that ASAP7 lacks (EST-0027), that is with no wire.
+  The ECO's repair reported +0.8 ps after its edits, while the same database extracted
+  after routing read -250.8 ps on the east spine copy, where the slew repair had put a
+  HB1xp67 on a 100 um wire (first attempt below). An ECO repair needs the changed nets estimated (global-route
+  parasitics of the incremental route), not left bare.
+
+Routing did not converge in any of the three attempts:
+
+=====================================  ==============  ===================================
+ECO                                    nets rerouted   router
+=====================================  ==============  ===================================
+first (wire limit 100 um in repair)    687             DRT-1231 in iteration 2 on
+                                                       ``u_apb_regs.u_apply_ack_sync.u_stage2/SE``;
+                                                       rerun with that cell's nets:
+                                                       491 markers after 64 iterations
+second (old cells held in place while  183             DRT-1231 on the same pin in
+legalizing, no long-wire repair)                       iteration 2; rerun: 453 markers,
+                                                       stopped
+=====================================  ==============  ===================================
+
+Most markers are M2 spacing between the gated clock nets of the loop-delay line (their
+non-default rule of double spacing) and the VDD and VSS rails in the middle channel, the
+same place where L10's router spent its last iterations. Pin access had found an access
+point for every pin (``#stdCellPinNoAp = 0``) before the router stopped on one that it
+had not rerouted. The session ended before a further attempt. The ECO script is
+returned to L10's, with the via resistance kept in the extraction, so that the committed
+flow is the one that routed; the L11 script stays in the history for the next attempt,
+which should estimate the changed nets' parasitics from the incremental global route,
+and keep the new buffers out of the rails' reach of the loop-delay clock nets.
+
+L11 changes no figure of the README or of ``signoff/pending``: those stay L10's.

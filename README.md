@@ -25,6 +25,13 @@ folder and moved into `build/` (the stages hash their inputs' content, not the f
 path), and judged with the commands of `make signoff`. One `make signoff` from an empty
 `build/` was not run, for lack of time (a whole run takes about four hours here).
 
+Since then the top's extraction (before its ECO and for its views) counts via resistance
+from the platform's RC table, which L10 did not; no run with it has reached sign-off. Run
+L11, an ECO on L10's route that split the loop-delay select nets and moved the far
+clock pins of `rtile[7..8]`, did not route clean (453 and 491 router markers in the
+middle channel) and changes no figure here; its script was returned to L10's and the
+attempt is recorded in `runs/enc_lane/closure_941ps.rst`.
+
 **RTL freeze** is declared at commit `952c7ac`. Changes since, each with its reason from
 a report: the spine in four copies (flat timing of L7, design review row DR-17) and the
 filter sum's bit 25 written in the order synthesis builds it (the `rtl` check left it

@@ -19,7 +19,7 @@ spread across both levels (126.7 ps against 100 ps). Every open item stands in
 the causes and the next fixes.
 
 Figures come from runs T10 and L10, built on this machine from the inputs of commit
-`04e9603` (no RTL, flow, constraint or configuration file has changed since). They were
+`04e9603` (the top's extraction script changed after it, see below). They were
 built stage by stage with `make tile-views` and `make lane-views`, the tile in another
 folder and moved into `build/` (the stages hash their inputs' content, not the folder's
 path), and judged with the commands of `make signoff`. One `make signoff` from an empty

@@ -5,6 +5,8 @@ LANE_RESULTS = $(LANE_BUILD)/results
 LANE_REPORTS = $(LANE_BUILD)/reports
 LANE_STAMPS = $(LANE_BUILD)/stamps
 LANE_THREADS ?= 8
+# Routing and the routed ECO take most of the top's build and run alone, on 12 threads.
+LANE_ROUTE_THREADS ?= 12
 
 lane_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LANE_FLOW)/$(1) \
@@ -43,9 +45,9 @@ LANE_SYNTH_COMMAND = $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 LANE_FLOORPLAN_COMMAND = $(LANE_ORFS) do-floorplan
 LANE_PLACE_COMMAND = $(LANE_ORFS) do-place
 LANE_CTS_COMMAND = $(LANE_BACKEND) do-4_1_cts do-4_cts
-LANE_ROUTE_COMMAND = $(LANE_BACKEND) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+LANE_ROUTE_COMMAND = $(LANE_BACKEND) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 LANE_ECO_COMMAND = $(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
-	$(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_BACKEND) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The final report reads 6_1_fill.odb, which stands for the database after the ECO
 # here, because the top has no metal fill.

@@ -58,6 +58,125 @@ while {[llength $pending]} {
   }
 }
 
+# register clock pins at the far end of a leaf
+# The tree builder left a few of the top's registers on a leaf whose driver stands well
+# away: rtile[7] and rtile[8], the east tile reset copies, hung 137 and 176 um from their
+# buffer and saw the latest clk_core arrivals (593 and 599 ps at SS) and 149 ps of clock
+# slew at TT (run L10). A register clock pin more than LANE_CLOCK_WIRE from its leaf
+# driver moves to the nearest leaf driver of the ungated clk_core tree, where that stands
+# at least 15 um nearer and its registers arrive within 80 ps of the earliest register.
+# A dry run on L10's routed top read rtile[7..8] at 11 to 13 ps of clock slew and 539 to
+# 547 ps of insertion at SS after such a move.
+proc clock_source {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return gated
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    if {[llength [$input getBTerms]]} {
+      return [[lindex [$input getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst $driver
+  }
+  return none
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc leaf_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+set register_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+# Each leaf driver's arrival is taken as the earliest of its register clock pins.
+set leaf_drivers {}
+set earliest inf
+foreach pin $register_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  set earliest [expr {min($earliest, $arrival)}]
+  set driver [leaf_driver [sta::sta_to_db_pin $pin]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set name [$driver getName]
+  if {![dict exists $leaf_drivers $name] || $arrival < [lindex [dict get $leaf_drivers $name] 1]} {
+    dict set leaf_drivers $name [list $driver $arrival]
+  }
+}
+set tree_drivers {}
+dict for {name entry} $leaf_drivers {
+  if {[clock_source [lindex $entry 0]] eq "clk_core"} {
+    dict set tree_drivers $name $entry
+  }
+}
+set moved 0
+foreach pin $register_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [leaf_driver $iterm]
+  if {$driver eq "NULL" || ![dict exists $tree_drivers [$driver getName]]} {
+    continue
+  }
+  set far [distance [$iterm getInst] $driver]
+  if {$far <= $::env(LANE_CLOCK_WIRE)} {
+    continue
+  }
+  set best {}
+  dict for {name entry} $tree_drivers {
+    lassign $entry candidate arrival
+    if {$candidate eq $driver || $arrival > $earliest + [sta::time_sta_ui 80e-12]} {
+      continue
+    }
+    set near [distance [$iterm getInst] $candidate]
+    if {$near <= $far - 15 && ($best eq {} || $near < [lindex $best 1])} {
+      set best [list $candidate $near]
+    }
+  }
+  if {$best eq {}} {
+    utl::info FLW 766 [format "%s: %.0f um from its leaf driver, no nearer leaf" [get_full_name $pin] $far]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [[[lindex $best 0] findITerm Y] getNet]
+  incr moved
+  utl::info FLW 767 [format "%s: %.0f um from %s, moves to %s at %.0f um" [get_full_name $pin] $far \
+    [$driver getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+utl::info FLW 768 "$moved register clock pins moved to a nearer leaf"
+estimate_parasitics -placement
+
+# Far loads are grouped by position, each group within LANE_CLOCK_WIRE end to end, and
+# each group gets its own buffer at its centre. One buffer at the centre of all the far
+# loads of a net left rtile[7] 137 um from it in run L10, where the far loads lay on both
+# sides.
 set split 0
 dict for {name net} $clock_nets {
   if {[regexp {^clk_(trunk|tile|root|delay)_} $name]} {
@@ -70,26 +189,49 @@ dict for {name net} $clock_nets {
   }
   lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
   set far {}
-  set sum_x 0
-  set sum_y 0
   foreach pin $loads {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     if {abs($x - $x0) + abs($y - $y0) > $reach} {
-      lappend far $pin
+      lappend far [list $x $y $pin]
+    }
+  }
+  set groups {}
+  foreach entry [lsort -integer -index 0 $far] {
+    lassign $entry x y pin
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x1 y1 x2 y2 pins
+      set nx1 [expr {min($x1, $x)}]
+      set ny1 [expr {min($y1, $y)}]
+      set nx2 [expr {max($x2, $x)}]
+      set ny2 [expr {max($y2, $y)}]
+      if {$nx2 - $nx1 + $ny2 - $ny1 <= $reach} {
+        lset groups $i [list $nx1 $ny1 $nx2 $ny2 [concat $pins [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    set pins [lindex $group 4]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
+    set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+    if {[catch {insert_buffer -net $net -load_pins $pins -buffer_cell $::env(LANE_CLOCK_BUFFER) -location $location \
+                 -buffer_name clk_split_$split -net_name clk_split_${split}_net} message]} {
+      utl::warn FLW 758 "clock net $name not split: $message"
+      continue
+    }
+    incr split
   }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-  if {[catch {insert_buffer -net $net -load_pins $far -buffer_cell $::env(LANE_CLOCK_BUFFER) -location $location \
-               -buffer_name clk_split_$split -net_name clk_split_${split}_net} message]} {
-    utl::warn FLW 758 "clock net $name not split: $message"
-    continue
-  }
-  incr split
 }
 utl::info FLW 757 "$split clock nets split at their far loads"
 estimate_parasitics -placement

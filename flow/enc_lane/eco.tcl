@@ -58,11 +58,52 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 utl::info FLW 764 "[dict size $marked] signal nets in the router's markers"
 
+# register clock pins over the clock slew limit
+# The tree's leaf nets reach registers up to 60 um from their buffer, but a leaf whose
+# loads lie on both sides of its buffer runs much more wire than that: in run L12 one such
+# leaf spanned 172 um, and after routing its far registers and a few others saw up to
+# 113 ps of clock slew at SS (rtile[10], out_sample_valid, the valid registers of spine
+# copy 1), where the limit is 60 ps at TT and TT reads about 0.8 of SS. Each register
+# clock pin over 70 ps at SS gets a clock buffer beside it on the same leaf net, shared
+# by such pins within 10 um of each other.
+set clock_slew_limit [sta::time_sta_ui 70e-12]
+set slow_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_slew_limit} {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend slow_clock_pins [[$iterm getNet] getName] [list $x $y $pin]
+  }
+}
+set clock_groups {}
+dict for {name entries} $slow_clock_pins {
+  set groups {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry x y pin
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy pins
+      if {abs($gx - $x) + abs($gy - $y) <= 10 * $dbu} {
+        lset groups $i [list $gx $gy [concat $pins [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    lappend clock_groups [list $name {*}$group]
+  }
+}
+utl::info FLW 778 "[llength $clock_groups] clock buffers for [tcl::mathop::+ 0 {*}[lmap entries [dict values $slow_clock_pins] {llength $entries}]] register clock pins over 70 ps at SS"
+
 # Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {[llength $bare] || $setup_miss || $hold_miss || [dict size $marked]} {
+if {[llength $bare] || [llength $clock_groups] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   global_route -start_incremental
   foreach bterm $bare {
@@ -92,7 +133,36 @@ if {[llength $bare] || $setup_miss || $hold_miss || [dict size $marked]} {
     }
     utl::info FLW 762 "buffered $name"
   }
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+  set count 0
+  foreach group $clock_groups {
+    lassign $group name x y pins
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+      incr sum_x $px
+      incr sum_y $py
+    }
+    set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell $::env(LANE_CLOCK_BUFFER) -load_pins $pins -location $location \
+      -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
+    foreach net [$block getNets] {
+      if {[string match eco_clock_${count}_net* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    utl::info FLW 779 "eco_clock_$count on $name: [join [lmap pin $pins {get_full_name $pin}] {, }]"
+    incr count
+  }
+
+  # Slews that the routed wires still break (run L12: 9 pins at SS before the ECO, worst
+  # 0.392 ns on wire3772/A behind a 25-load inverter), with 10% in hand. The wire length
+  # limit stays placement's business.
+  repair_design -slew_margin 10 -max_wire_length 1000 -verbose
+  # Rebuffering builds its trees from the global routes, and in run L12 it stopped on a
+  # net whose global route reached 2 of its 20 pins (RSZ-0074), so timing is repaired
+  # here by sizing, threshold swaps, pin swaps and cloning alone.
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -skip_buffering -verbose
   detailed_placement
   check_placement -verbose
 
@@ -121,6 +191,20 @@ if {[llength $bare] || $setup_miss || $hold_miss || [dict size $marked]} {
   utl::info FLW 761 "[dict size $nets] nets are routed again"
 
   global_route -end_incremental
+  # The router then starts again from the global routes with every wire removed. Routing
+  # only the changed nets beside the old wires stopped in its third iteration on a pin
+  # without an access point in all three ECOs that tried it (DRT-1231, each time on a pin
+  # that pin access had served: u_apb_regs.u_apply_ack_sync.u_stage2/SE twice in run L11,
+  # u_apb_regs.coef_write/D in run L12), with 450 to 540 markers left, mostly M2 spacing
+  # beside the rails in the middle channel. The full route of L12 ended clean in 49 minutes.
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 780 "$count nets lose their wires and are routed again from the global routes"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -99,11 +99,49 @@ dict for {name entries} $slow_clock_pins {
 }
 utl::info FLW 778 "[llength $clock_groups] clock buffers for [tcl::mathop::+ 0 {*}[lmap entries [dict values $slow_clock_pins] {llength $entries}]] register clock pins over 70 ps at SS"
 
+# data pins over the slew limit
+# Loads that the routed wires bring within 10% of the slew limit at SS (run L12: 9 pins
+# over it before the ECO, worst 0.392 ns on wire3772/A behind a 25-load inverter), with
+# the loads of the same net within 10 um of them.
+set data_slew_limit [expr {0.9 * [sta::time_sta_ui 320e-12]}]
+set slew_loads {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= $data_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" ||
+      [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend slew_loads [[$iterm getNet] getName] [list $x $y $pin]
+}
+dict for {name entries} $slew_loads {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  set cx [expr {$sum_x / [llength $entries]}]
+  set cy [expr {$sum_y / [llength $entries]}]
+  set names [lmap entry $entries {get_full_name [lindex $entry 2]}]
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    if {[get_full_name $pin] ni $names && abs($x - $cx) + abs($y - $cy) <= 10 * $dbu} {
+      dict lappend slew_loads $name [list $x $y $pin]
+    }
+  }
+}
+utl::info FLW 782 "[dict size $slew_loads] nets with loads over 90% of the slew limit at SS"
+
 # Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {[llength $bare] || [llength $clock_groups] || $setup_miss || $hold_miss || [dict size $marked]} {
+if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   global_route -start_incremental
   foreach bterm $bare {
@@ -155,10 +193,43 @@ if {[llength $bare] || [llength $clock_groups] || $setup_miss || $hold_miss || [
     incr count
   }
 
-  # Slews that the routed wires still break (run L12: 9 pins at SS before the ECO, worst
-  # 0.392 ns on wire3772/A behind a 25-load inverter), with 10% in hand. The wire length
-  # limit stays placement's business.
-  repair_design -slew_margin 10 -max_wire_length 1000 -verbose
+  # Routed wires over the slew limit get a repeater halfway between their driver and
+  # the loads that see the slew. The resizer times every net that an edit touches with
+  # no wire (EST-0027, ASAP7 has no wire-load model), so its own slew repair here chose
+  # BUFx3 repeaters for 100 um wires, and routed they reached 843 ps (the second ECO of
+  # run L12). These repeaters are strong ones, chosen here.
+  set count 0
+  dict for {name entries} $slew_loads {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $entries {
+      lassign $entry x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    set cx [expr {double($sum_x) / [llength $pins]}]
+    set cy [expr {double($sum_y) / [llength $pins]}]
+    set location [list [expr {($dx + $cx) / 2 / $dbu}] [expr {($dy + $cy) / 2 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+      -buffer_name eco_repeater_$count -net_name eco_repeater_${count}_net
+    utl::info FLW 781 [format "eco_repeater_%d on %s at %.1f, %.1f um: %s" $count $name {*}$location \
+      [join [lmap pin $pins {get_full_name $pin}] {, }]]
+    incr count
+  }
+
   # Rebuffering builds its trees from the global routes, and in run L12 it stopped on a
   # net whose global route reached 2 of its 20 pins (RSZ-0074), so timing is repaired
   # here by sizing, threshold swaps, pin swaps and cloning alone.

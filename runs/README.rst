@@ -229,3 +229,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 453 router markers (second attempt), 491 (first)
      - die 138,608.1 um2
      - ``enc_lane/closure_941ps.rst``
+   * - L12
+     - ``enc_lane`` from placement on T10: select nets split, far clock loads grouped, routed ECO with clock buffers and repeaters, every wire routed again
+     - sign-off (FAIL: clk_core port skew, 2 slews)
+     - +1.8 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``

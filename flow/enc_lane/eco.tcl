@@ -196,7 +196,7 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || $se
   # Routed wires over the slew limit get a repeater halfway between their driver and
   # the loads that see the slew. The resizer times every net that an edit touches with
   # no wire (EST-0027, ASAP7 has no wire-load model), so its own slew repair here chose
-  # BUFx3 repeaters for 100 um wires, and routed they reached 843 ps (the second ECO of
+  # BUFx3 repeaters for 100 um wires, and routed they reached 843 ps (the third ECO of
   # run L12). These repeaters are strong ones, chosen here.
   set count 0
   dict for {name entries} $slew_loads {

@@ -300,3 +300,129 @@ which should estimate the changed nets' parasitics from the incremental global r
 and keep the new buffers out of the rails' reach of the loop-delay clock nets.
 
 L11 changes no figure of the README or of ``signoff/pending``: those stay L10's.
+
+Run L12: top rebuilt from placement with the fixes of L10's misses
+------------------------------------------------------------------
+
+L12 rebuilt the top from placement on T10's views (commits ``7687676``, ``c3cb661``
+and ``8979604``, the tile and the top's synthesis and floorplan unchanged):
+
+* Placement: every signal net with more than 48 loads gets one buffer for each group of
+  at most 24 loads, at the group's centre (``place_repair.tcl``). 22 nets were split by
+  71 buffers, all loop-delay selects of up to 109 loads; L10's worst path had spent
+  151.7 ps on one of them. The slew repair at placement keeps 20% of the slew and
+  capacitance limits in hand, since routed segments between its repeaters came out up
+  to 10% over the limit in L10.
+* Clock tree (``cts_repair.tcl``): a register clock pin more than 60 um from its leaf
+  buffer moves to the nearest ungated ``clk_core`` leaf that is at least 15 um nearer and
+  not late (one pin, ``rtile[13]``, found one), and the far loads of a net are buffered
+  in groups at most 60 um end to end, each with its own buffer (18 buffers, 13 in L10),
+  rather than one buffer at the centre of all of them, which had left ``rtile[7]`` 137 um
+  from it.
+* Routing and the routed ECO run on 12 threads. Global routing ended without overflow
+  and detailed routing with 0 violations after 49 minutes.
+
+Placement estimates after the tree read the top's registers at 501.9 to 613.0 ps at SS.
+A trial in a scratch folder that hung each group's buffer beside its leaf buffer (a
+clone on the leaf's input, no extra stage) read 509.6 to 611.7 ps, with the latest
+registers then on the west root's loop-delay entries, so it was not taken. After
+routing (extraction before the ECO) the top's registers read 492.5 to 590.1 ps.
+
+Extraction of the routed top, before the ECO, read setup -63.0 ps at SS on
+``u_loop_delay.read_index[3]`` to ``spine_dsym[48]`` (three select buffers of 31 to 48
+loads in a row, then an OA21x2 driving the 390 um wire east at 244 ps of slew), -14.9 ps
+on ``test_mode`` to ``u_apb_regs.tile_pair[22]`` under its ``set_max_delay``, hold
+-13.5 ps, 9 data pins over the slew limit (worst 0.392 ns on ``wire3772/A``) and register
+clock pins up to 113 ps at SS (``rtile[10]``, ``out_sample_valid`` and the spine copies'
+valid registers, on leaves whose loads lie on both sides of the buffer: one spans
+172 um).
+
+The ECO took four attempts:
+
+=====================================================  ==========================================
+ECO                                                    result
+=====================================================  ==========================================
+repair with rebuffering, changed nets routed again     RSZ-0074 in ``repair_timing``: the global
+                                                       route of ``load_split_48_net3617`` reached
+                                                       2 of its 20 pins
+``repair_design``, repair without rebuffering,         DRT-1231 on ``u_apb_regs.coef_write/D`` in
+clock buffers, changed nets routed again               the third iteration, 541 markers
+the same, every wire removed and routed again from     0 router violations in 43 minutes; the
+the global routes                                      final report read 25 slews to 0.843 ns and
+                                                       -42.6 ps: ``repair_design`` had put BUFx3
+                                                       repeaters on 100 um wires that it timed
+                                                       bare (EST-0027)
+no ``repair_design``; a BUFx12f repeater halfway to    see below
+each load within 10% of the slew limit (18 nets)
+=====================================================  ==========================================
+no ``repair_design``; a BUFx12f repeater halfway to    0 router violations in 47 minutes (the
+each load within 10% of the slew limit (18 nets)       result below)
+=====================================================  ==========================================
+
+The last ECO put 4 clock buffers beside 8 register clock pins over 70 ps at SS (the
+valid registers of spine copies 1 and 3, ``rtile[10]``, ``out_sample_valid``), 18
+repeaters, 22 resized cells and 68 hold buffers. Its repair read +0.3 ps and the
+flow's final report +1.8 ps, 2 slews over the limit and no hold miss.
+
+Sign-off of L12
+---------------
+
+``signoff run signoff/enc_lane.toml -j 8 --record`` (36 minutes): SIGNOFF FAIL
+with 26 checks passed, among them DRC, LVS, IR (VDD 0.76%, VSS 0.80%), power
+(152.8 mW), gate-level simulation, equivalence, crossings and the goals. The misses:
+
+* ``slack`` fails only because its pending row of L10 is still listed: every item
+  passes, setup +1.8 ps at SS (``u_filter_sum.sv4`` to ``half_sum[21]``), hold
+  +18.3 ps at SS, +15.2 ps at TT and +7.3 ps at FF. The row is removed.
+* ``electrical``: 2 pins over the slew limit at SS, ``wire3766/A`` 0.333 ns and
+  ``wire3748/A`` 0.329 ns. Both were under 90% of the limit before the ECO, so the ECO
+  gave them no repeater, and crossed it when every wire was routed again. TT and FF pass.
+* ``clocks``: the clock slews now pass (worst 59.5 ps at TT on ``u_filter_sum.sv2``,
+  against 6 pins to 149 ps in L10), but the ``clk_core`` port skew at SS is 50.1 ps
+  against 47.05 ps: ``port_err_valid`` is clocked at 538.8 ps against the port
+  registers' mean of 488.7 ps. Its clock pin lay 92 um from its leaf, so the tree step
+  gave it a buffer of its own, one stage more than the other port registers. In L10 the
+  same figure was 46.5 ps.
+
+The project's own checks on the sign-off netlists and parasitics:
+
+===============================  =========================================================
+check                            L12
+===============================  =========================================================
+flat timing, SS                  setup -5.5 ps, 74 endpoints, TNS -225.1 ps (FAIL)
+flat timing, FF                  hold +4.1 ps (pass)
+clock insertion, SS              500.7 to 600.1 ps against 595 (FAIL), spread 99.4 ps
+                                 against 100 (pass)
+power ratios                     idle 4.1%, partial 16.2% (10.6 and 42.5 of 262.6 mW)
+disabled tiles' multipliers      no toggle on 8 x 416 inputs
+scan shift                       9 of 9 chains, 29,873 cells
+gated flops, SLVT cells          96.7%, 0.3%
+four-state reset                 pass at both levels
+===============================  =========================================================
+
+The five worst flat setup paths at SS all lie inside tiles 9 and 10, from ``step2[8]``
+through the tile's ``scan_out[3]`` port buffer (``output_scan_out_3``, a BUFx2 driving
+22.4 fF of the tile's own loads at 146 ps of slew) to the coefficient update::
+
+    -5.5  g_tile[9].u_tile/step2[8]  -> g_tap[4].u_tap/coef[10]  (group 3)
+    -5.3  g_tile[9].u_tile/step2[8]  -> g_tap[3].u_tap/coef[14]  (group 0)
+    -5.2  g_tile[10].u_tile/step2[8] -> g_tap[4].u_tap/coef[10]  (group 3)
+    -5.0  g_tile[9].u_tile/step2[8]  -> g_tap[4].u_tap/coef[12]  (group 3)
+    -5.0  g_tile[10].u_tile/step2[8] -> g_tap[3].u_tap/coef[14]  (group 0)
+
+This is the tile ECO's buffer of a bare output that takes the whole net, the cause of
+the Liberty comparison's tile misses; the tile's own sign-off reads +11.7 ps. The top's
+own paths pass flat. The latest clocks are ``rtile[11]`` (600.1 ps),
+``u_core_ctrl.command_stage[1..2]`` and ``u_filter_sum.sv5..6`` (596.5 to 596.9 ps),
+each on a buffer of its own from the far-load split, like ``port_err_valid``.
+
+Open after L12, with the fix for each:
+
+* Far registers: the split after the tree should give far loads no extra stage, or the
+  balancing should count them; the clone trial above did that but moved the latest
+  registers to the west root, whose balance takes the middle of its range. Both belong
+  to the tree step, which means a new route.
+* The tile's port buffer of a bare output should drive the pin alone, as the top's does
+  (tile rebuild, then the top).
+* The two slews: the ECO's threshold for a repeater should allow for the change that a
+  full reroute brings.

@@ -7,8 +7,8 @@ sees only its ports, which the Brambling-ENC interface document specifies. The o
 follows from the tile. With the tile of run T10 (50.760 x 122.040 um) the lane is
 507.276 x 273.240 um.
 
-Figures below come from tile run T10 and top run L10 unless another run is named.
-T10 is signed off. L10 is not, so every top-level figure and the top's views come
+Figures below come from tile run T10 and top run L12 unless another run is named.
+T10 is signed off. L12 is not, so every top-level figure and the top's views come
 from a design that has not passed sign-off.
 
 Views
@@ -22,7 +22,7 @@ Each level's views are written from its final database,
 
    * - view
      - tile file, run T10
-     - top file, run L10
+     - top file, run L12
      - make target
    * - GDS
      - ``build/enc_tile/results/6_final.gds``
@@ -70,18 +70,17 @@ Its die area is 6,194.8 um2, which meets the goal of at most 6,195 um2.
      - +15.1
      - +6.6
 
-The top's views, in ``build/enc_lane/views``, come from run L10, which is not signed
-off. Sign-off of L10 (``build/signoff/enc_lane_full``) reports the following, and each
-item is open in the project's list of pending sign-off items:
+The top's views, in ``build/enc_lane/views``, come from run L12, which is not signed
+off. Sign-off of L12 (``build/signoff/enc_lane_full``) passes setup (+1.8 ps at SS)
+and hold (+7.3 ps at FF) and reports the following, each item open in the project's
+list of pending sign-off items:
 
-* setup slack of -14.8 ps at SS on 7 endpoints, the delayed symbol from the loop-delay
-  line's read to the east spine copy (``u_loop_delay.read_index[0]`` to
-  ``spine_dsym[50]``),
-* 26 pins over the slew limit at SS, worst 352 ps,
-* 6 clock pins over 60 ps of slew at TT, worst 149 ps (``rtile[8]``),
-* a ``clk_core`` insertion spread of 126.7 ps at SS, given under Clocking.
+* a ``clk_core`` port skew of 50.1 ps at SS against 47.05 ps, on ``port_err_valid``
+  (538.8 ps against the port registers' mean of 488.7 ps); TT and FF pass,
+* 2 pins over the slew limit at SS, worst 333 ps (``wire3766/A``),
+* a ``clk_core`` insertion of up to 600.1 ps at SS against 595 ps, given under Clocking.
 
-The L10 views therefore come from a design that is not signed off.
+The L12 views therefore come from a design that is not signed off.
 
 Each tile Liberty corner is written in an OpenROAD session of its own, because with
 several corners loaded every view takes the slow corner's clock-to-output. The top's
@@ -140,7 +139,7 @@ delivering ``clk_core`` to their pins with equal delay.
 Insertion is the late rising arrival from the lane's clock pin to the clock pin of
 each flip-flop, over the top's and all 16 tiles' flip-flops for ``clk_core`` and over
 the top's ``pclk`` flip-flops, since no tile receives ``pclk``. The figures below come
-from a flat timing run of L10 with the T10 tile in every instance, at each corner with
+from a flat timing run of L12 with the T10 tile in every instance, at each corner with
 that corner's parasitics of both levels (``scripts/flat_timing.sh``).
 
 .. list-table::
@@ -156,52 +155,54 @@ that corner's parasitics of both levels (``scripts/flat_timing.sh``).
    * - ``clk_core``
      - SS
      - 29,741
-     - 472.2
-     - 598.9
-     - 534.9
-     - 126.7
+     - 500.7
+     - 600.1
+     - 539.0
+     - 99.4
    * - ``clk_core``
      - TT
      - 29,741
-     - 372.3
-     - 486.4
-     - 428.2
-     - 114.1
+     - 382.2
+     - 483.2
+     - 432.5
+     - 101.0
    * - ``clk_core``
      - FF
      - 29,741
-     - 319.8
-     - 428.5
-     - 372.0
-     - 108.7
+     - 317.6
+     - 422.9
+     - 376.2
+     - 105.3
    * - ``pclk``
      - SS
      - 136
-     - 206.1
-     - 378.9
-     - 280.4
-     - 172.8
+     - 232.1
+     - 398.1
+     - 309.4
+     - 166.0
    * - ``pclk``
      - TT
      - 136
-     - 152.1
-     - 298.8
-     - 210.0
-     - 146.7
+     - 172.2
+     - 309.9
+     - 232.5
+     - 137.7
    * - ``pclk``
      - FF
      - 136
-     - 125.2
-     - 257.8
-     - 174.3
-     - 132.6
+     - 143.1
+     - 266.9
+     - 194.5
+     - 123.8
 
-L10 fails both ``clk_core`` limits at SS. The latest arrival (598.9 ps) is 3.9 ps over
-595 ps, and the skew is 126.7 ps against 100 ps. The latest flip-flops are the tile
-reset copies ``rtile[8]`` and ``rtile[7]`` at the east end, on a long leaf of the
-centre tree. The earliest are the entries of the loop-delay line on the west root,
-about 40 ps ahead of the tiles. Within the tiles the skew is 24.3 ps at SS in every
-instance, and the tiles' mean arrivals lie between 528.7 and 542.6 ps.
+L12 meets the skew limit at SS (99.4 ps against 100 ps) and misses the insertion
+limit by 5.1 ps: the latest arrival is 600.1 ps on ``rtile[11]``, and
+``u_core_ctrl.command_stage[1..2]`` and ``u_filter_sum.sv5..6`` follow at 596.5 to
+596.9 ps. Each of them hangs on a clock buffer of its own that the tree step added for
+far loads, one stage more than the registers around them. The earliest are the
+entries of the loop-delay line on the west root (500.7 ps). Within the tiles the skew
+is 24.3 ps at SS in every instance, and the tiles' mean arrivals lie between 530.8 and
+550.3 ps.
 
 Inside the tile, measured from its own clock pin in T10, the mean arrival is 218.2 ps
 at SS, 161.1 ps at TT and 130.1 ps at FF, with 24.9 ps of skew. Its port registers
@@ -327,8 +328,8 @@ parasitics, by sign-off's power check on the gate-level activity of the testbenc
 run of each workload, over the window of the run that the workload's sign-off
 configuration names. The top's own cells are computed once per workload, and each of
 the 16 tiles is computed in place with its own activity from the same run, which
-makes 48 tile runs. The figures below are from L10 with the T10 tile
-(``build/power_lane.log``).
+makes 48 tile runs. The figures below are from L12 with the T10 tile
+(``build/power_l12.log``).
 
 .. list-table::
    :header-rows: 1
@@ -344,26 +345,26 @@ makes 48 tile runs. The figures below are from L10 with the T10 tile
    * - full load
      - ``workload``
      - symbols and errors at full rate
-     - 8.292
+     - 8.369
      - 254.226
-     - 262.518
+     - 262.595
      - 100%
      -
    * - idle (low-power idle)
      - ``idle``
      - no symbol or error valid, coefficients held
-     - 2.933
+     - 2.956
      - 7.691
-     - 10.624
-     - 4.0%
+     - 10.647
+     - 4.1%
      - 16%
    * - partial load (2.5GBASE-T)
      - ``partial``
      - valids about one cycle in five, 8 tiles enabled
-     - 4.639
+     - 4.710
      - 37.751
-     - 42.390
-     - 16.1%
+     - 42.461
+     - 16.2%
      - 30%
 
 .. list-table::
@@ -409,12 +410,12 @@ apart and landing on M9.
 
    * - rail
      - tile, T10 (limit 0.5%)
-     - top, L10 (limit 2.5%)
+     - top, L12 (limit 2.5%)
      - sum (limit 3%)
    * - VDD
      - 0.21% (1.49 mV)
-     - 0.75% (5.25 mV)
-     - 0.96%
+     - 0.76% (5.34 mV)
+     - 0.97%
    * - VSS
      - 0.24% (1.66 mV)
      - 0.80% (5.58 mV)
@@ -423,7 +424,7 @@ apart and landing on M9.
 The tile's drop is computed with ideal supplies at its 23 M6 pin shapes of each rail.
 The top's drop is the worst static drop from the modelled bumps
 (``build/signoff/enc_lane_full/ir``). The bump sources were generated for the
-507.276 x 273.240 um outline, which is the outline of L10.
+507.276 x 273.240 um outline, which is the outline of L12.
 
 Test
 ----
@@ -447,7 +448,7 @@ The ``pclk`` flip-flops form chain 8.
      - ports
      - clock
      - cells per tile (T10)
-     - top cells (L10)
+     - top cells (L12)
      - length
    * - 0, 1, 3, 4, 6
      - ``scan_in[c]``, ``scan_out[c]``
@@ -468,7 +469,7 @@ The ``pclk`` flip-flops form chain 8.
      - 134
      - 134
 
-The top's counts come from the scan chain report of L10
+The top's counts come from the scan chain report of L12
 (``build/enc_lane/reports/scan_chains.txt``). Sign-off times the shift mode of each
 level at every corner (T10: setup slack 5,329 ps at SS, hold slack 6.6 ps at FF).
 ``make scan`` shifts a pattern through every chain of the final netlists, the tile's
@@ -488,7 +489,7 @@ tile-check``) traces every chain from its ``scan_in`` to its ``scan_out``.
      - 1,755
      - 472
      - pass
-   * - lane, L10
+   * - lane, L12
      - 9 of 9
      - 29,873
      - 7,488
@@ -589,25 +590,28 @@ at SS gives these margins for the tile view:
    * - block over the view with the SDC's derates, setup arcs
      - up to 36.8
 
-At TT and FF the tile's views fail on the same four ``scan_out`` arcs. The L10 lane
+At TT and FF the tile's views fail on the same four ``scan_out`` arcs. The L12 lane
 views agree with the flat design within 2 ps on every functional port at SS, TT and
-FF, and are kinder on the clock to ``scan_out`` by up to 5.0, 3.3 and 2.4 ps (reports
+FF, and are kinder on the clock to ``scan_out`` by up to 4.9, 3.3 and 2.4 ps (reports
 in ``build/checks/liberty_check``).
 
 What was not run or checked
 ---------------------------
 
-* L10 is not signed off. Its setup slack, slews and clock spread are listed under
-  Views and Clocking, and the top's views come from that design.
-* The release run of the top was not made, because L10 is not signed off.
+* L12 is not signed off. Its port skew, slews and clock insertion are listed under
+  Views and Clocking, and the top's views come from that design. Flat timing of L12
+  misses setup by 5.5 ps at SS inside tiles 9 and 10, behind the tile's ``scan_out[3]``
+  port buffer, which the tile's own sign-off does not see.
+* The release run of the top was not made, because L12 is not signed off.
 * One ``make signoff`` from an empty ``build/`` was not run.
 * ``make handoff`` ran on T10 and L10 and collected 22 files
-  (``HANDOFF PASS``), but the set it hands off holds a top that is not signed off.
+  (``HANDOFF PASS``); it was not run again on L12, and either set holds a top that is
+  not signed off.
 * The tile's ECO fix for bare output ports waits for the next tile build, so the T10
   view keeps the 4 failing ``scan_out`` arcs.
-* The comparison of the lane's Liberty views against the flat design (L10) passes
+* The comparison of the lane's Liberty views against the flat design (L12) passes
   every functional port within 2 ps at SS, TT and FF, and fails on the clock to
-  ``scan_out`` by up to 5.0 ps (SS), 3.3 ps (TT) and 2.4 ps (FF), listed in
+  ``scan_out`` by up to 4.9 ps (SS), 3.3 ps (TT) and 2.4 ps (FF), listed in
   ``signoff/pending``.
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The gate checks that the views

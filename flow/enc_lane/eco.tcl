@@ -152,16 +152,22 @@ utl::info FLW 782 "[dict size $slew_loads] nets with loads over 80% of the slew 
 
 # weak drivers of long nets
 # Signals between the south pins and the middle channel run about 125 um through the
-# channel between two tile columns. In run L13 three such nets driven by a BUFx2 or BUFx3
-# came out of the ECO at 328 to 356 ps at SS (two of them under 80% of the limit before
-# it, one the input half of a repeater that the ECO had added). A buffer of x6 or less
-# that drives a net over 80 um across (half perimeter of its pins) with any load over 60%
-# of the slew limit at SS becomes a BUFx12f.
+# channel between two tile columns, which has no rows for a repeater. In run L13 three
+# such nets driven by a BUFx2 or BUFx3 came out of the ECO at 328 to 356 ps at SS (two of
+# them under 80% of the limit before it). In run L16 the reroute laid two neighbours
+# beside net3124 (BUFx3, 125 um of M3) for its whole length: its capacitance went from
+# 11.8 to 30.2 fF and its slew from 96 to 323 ps at SS, so the slew before the ECO does
+# not tell which long nets are safe. The spine copies' inverters (INVx1 and INVx2 on
+# nets of 203 um to four tile pins) were left out because their loads are tile pins, and
+# one of them (spine_sym[31]) was over the limit both before and after. So every buffer
+# of x6 or less that drives a net over 80 um across (half perimeter of its pins) becomes
+# a BUFx12f, and every inverter of x3 or less an INVx6, whatever its slew now.
 set weak_drivers {}
-set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-dict for {name worst} $net_slews {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+set strong_masters [dict create \
+  BUF [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  INV [[ord::get_db] findMaster INVx6_ASAP7_75t_L]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
   set driver NULL
@@ -176,17 +182,19 @@ dict for {name worst} $net_slews {
     }
   }
   if {$driver eq "NULL" || [llength $xs] < 2 ||
-      ![regexp {^BUFx(2|3|4|4f|5|6f)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName]]} {
+      ![regexp {^(BUF|INV)x(2|3|4|4f|5|6f|1|p33|p67)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> kind size] ||
+      ($kind eq "INV" && $size ni {1 2 3 p33 p67}) || ($kind eq "BUF" && $size in {1 p33 p67})} {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   if {$span > 80} {
-    lappend weak_drivers $driver
+    lappend weak_drivers [list $driver [dict get $strong_masters $kind]]
+    set worst [expr {[dict exists $net_slews [$net getName]] ? [dict get $net_slews [$net getName]] : 0}]
     utl::info FLW 783 [format "%s (%s) drives %s, %.0f um across, %.0f ps at SS" [$driver getName] \
-      [[$driver getMaster] getName] $name $span $worst]
+      [[$driver getMaster] getName] [$net getName] $span $worst]
   }
 }
-utl::info FLW 784 "[llength $weak_drivers] weak drivers of long nets become BUFx12f"
+utl::info FLW 784 "[llength $weak_drivers] weak drivers of long nets become BUFx12f or INVx6"
 
 # Hold is repaired to 8 ps on the extracted top, because the flow's estimate after
 # routing read it a few picoseconds better than extraction does.
@@ -195,8 +203,9 @@ set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
 if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   global_route -start_incremental
-  foreach driver $weak_drivers {
-    $driver swapMaster $strong_master
+  foreach entry $weak_drivers {
+    lassign $entry driver master
+    $driver swapMaster $master
   }
   foreach bterm $bare {
     set name [$bterm getName]

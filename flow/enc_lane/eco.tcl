@@ -161,11 +161,10 @@ utl::info FLW 782 "[dict size $slew_loads] nets with loads over 80% of the slew 
 # nets of 203 um to four tile pins) were left out because their loads are tile pins, and
 # one of them (spine_sym[31]) was over the limit both before and after. So every buffer
 # of x6 or less that drives a net over 80 um across (half perimeter of its pins) becomes
-# a BUFx12f, and every inverter of x3 or less an INVx6, whatever its slew now.
+# a BUFx12f, and every inverter of x3 or less an INVx6, whatever its slew now. Each keeps
+# its threshold: with every one made LVT, the SLVT buffers of the scan_en and config
+# trees slowed and the repair below ended at +0.5 ps against +7.0 ps before.
 set weak_drivers {}
-set strong_masters [dict create \
-  BUF [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
-  INV [[ord::get_db] findMaster INVx6_ASAP7_75t_L]]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -182,16 +181,21 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "NULL" || [llength $xs] < 2 ||
-      ![regexp {^(BUF|INV)x(2|3|4|4f|5|6f|1|p33|p67)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> kind size] ||
+      ![regexp {^(BUF|INV)x(2|3|4|4f|5|6f|1|p33|p67)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> kind size vt] ||
       ($kind eq "INV" && $size ni {1 2 3 p33 p67}) || ($kind eq "BUF" && $size in {1 p33 p67})} {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   if {$span > 80} {
-    lappend weak_drivers [list $driver [dict get $strong_masters $kind]]
-    set worst [expr {[dict exists $net_slews [$net getName]] ? [dict get $net_slews [$net getName]] : 0}]
-    utl::info FLW 783 [format "%s (%s) drives %s, %.0f um across, %.0f ps at SS" [$driver getName] \
-      [[$driver getMaster] getName] [$net getName] $span $worst]
+    set master [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx12f" : "INVx6"}]_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      utl::error FLW 787 "no strong $kind of threshold $vt for [$driver getName]"
+    }
+    lappend weak_drivers [list $driver $master]
+    set worst [expr {[dict exists $net_slews [$net getName]] ?
+      [format "%.0f ps" [dict get $net_slews [$net getName]]] : "under 60% of the limit"}]
+    utl::info FLW 783 [format "%s (%s) drives %s, %.0f um across, %s at SS, becomes %s" [$driver getName] \
+      [[$driver getMaster] getName] [$net getName] $span $worst [$master getName]]
   }
 }
 utl::info FLW 784 "[llength $weak_drivers] weak drivers of long nets become BUFx12f or INVx6"

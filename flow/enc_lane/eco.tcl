@@ -161,10 +161,26 @@ utl::info FLW 782 "[dict size $slew_loads] nets with loads over 80% of the slew 
 # nets of 203 um to four tile pins) were left out because their loads are tile pins, and
 # one of them (spine_sym[31]) was over the limit both before and after. So every buffer
 # of x6 or less that drives a net over 80 um across (half perimeter of its pins) becomes
-# a BUFx12f, and every inverter of x3 or less an INVx6, whatever its slew now. Each keeps
-# its threshold: with every one made LVT, the SLVT buffers of the scan_en and config
-# trees slowed and the repair below ended at +0.5 ps against +7.0 ps before.
+# a BUFx12f, and every inverter of x3 or less an INVx6 of the same threshold voltage,
+# whatever its slew now. Made so on all 474 such drivers of L16's routed database, the
+# repair below ended at +0.5 ps against +7.0 ps: place3363 and rebuffer4354 hang beside
+# the scan_en tree, and their BUFx12f inputs slowed it by 5.7 ps at SS. So a driver whose
+# input net carries a path within 30 ps of its setup limit keeps its size unless its own
+# net has a load over 60% of the slew limit (13 of the 474).
 set weak_drivers {}
+proc input_slack {driver} {
+  set net [[$driver findITerm A] getNet]
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set worst [expr {min($worst, [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set worst [expr {min($worst, [get_property [get_ports [$bterm getName]] slack_max])}]
+  }
+  return $worst
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -186,7 +202,11 @@ foreach net [$block getNets] {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span > 80} {
+  set loaded [expr {[dict exists $net_slews [$net getName]] && [dict get $net_slews [$net getName]] > 0.6 * [sta::time_sta_ui 320e-12]}]
+  if {$span > 80 && !$loaded && [input_slack $driver] < [sta::time_sta_ui 30e-12]} {
+    utl::info FLW 788 [format "%s (%s) on %s keeps its size: %.1f ps of setup slack on its input" [$driver getName] \
+      [[$driver getMaster] getName] [$net getName] [input_slack $driver]]
+  } elseif {$span > 80} {
     set master [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx12f" : "INVx6"}]_ASAP7_75t_$vt]
     if {$master eq "NULL"} {
       utl::error FLW 787 "no strong $kind of threshold $vt for [$driver getName]"

@@ -226,7 +226,6 @@ set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
 if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
-  global_route -start_incremental
   foreach entry $weak_drivers {
     lassign $entry driver master
     $driver swapMaster $master
@@ -422,9 +421,16 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
   }
   utl::info FLW 761 "[dict size $nets] nets are routed again"
 
-  global_route -end_incremental
-  # The router then starts again from the global routes with every wire but the unchanged
-  # clock nets' removed. Routing
+  # The global routes are made again for every net, with the route stage's layers and
+  # settings (kept in the database). The incremental global routing that stood here did
+  # not route the nets of cells whose master had changed: on L16's routed database their
+  # guides stayed as they were after 474 swaps, and in the first ECO of run L17 the
+  # router took 40 of those nets 100 to 430 um out of their way (net3154, 522 um of wire
+  # on a span of 94 um; slews to 1.68 ns and setup -433 ps at SS), against none over
+  # 73 um in run L14. The full global route took about 3 minutes in the route stage.
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt -verbose
+  # The detailed router then starts again from the global routes with every wire but the
+  # unchanged clock nets' removed. Routing
   # only the changed nets beside the old wires stopped in its third iteration on a pin
   # without an access point in all three ECOs that tried it (DRT-1231, each time on a pin
   # that pin access had served: u_apb_regs.u_apply_ack_sync.u_stage2/SE twice in run L11,

@@ -413,6 +413,68 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
   }
   set nets [dict merge $nets $marked]
 
+  # nets across a row of tiles
+  # Signals between the south or north pins and the middle channel cross a row of tiles
+  # through the channel between two tile columns, which has no rows; the tile blocks M1
+  # to M6 over itself. In run L19 net3114 ran there in one 125 um piece of M3
+  # (36 to 46 ohm/um) with 33.6 fF, and its far end read 0.336 ns at SS behind a BUFx12f:
+  # the wire's own delay, which no driver removes. These nets are routed again, and the
+  # global router gets no M3 in those channels, so they take M5 there or M7 over the
+  # tiles (at most 20 ohm/um, wider pitch). 85 nets on L16's routed database.
+  set tile_rows {}
+  set tile_columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set tile_rows [list [$box yMin] [$box yMax]] 1
+      dict set tile_columns [list [$box xMin] [$box xMax]] 1
+    }
+  }
+  set columns [lsort -integer -index 0 [dict keys $tile_columns]]
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $ys] < 2} {
+      continue
+    }
+    foreach row [dict keys $tile_rows] {
+      lassign $row y1 y2
+      if {[tcl::mathfunc::min {*}$ys] <= $y1 && [tcl::mathfunc::max {*}$ys] >= $y2} {
+        if {![dict exists $nets [$net getName]]} {
+          incr crossing
+        }
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  set m3 [[[ord::get_db] getTech] findLayer M3]
+  set channels 0
+  foreach row [dict keys $tile_rows] {
+    lassign $row y1 y2
+    for {set i 1} {$i < [llength $columns]} {incr i} {
+      set x1 [lindex $columns [expr {$i - 1}] 1]
+      set x2 [lindex $columns $i 0]
+      if {$x2 > $x1} {
+        set_global_routing_region_adjustment [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] -layer [$m3 getRoutingLevel] -adjustment 1.0
+        incr channels
+      }
+    }
+  }
+  utl::info FLW 789 "$crossing more nets cross a row of tiles and are routed again, without M3 in $channels channels between tile columns"
+
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -421,13 +483,13 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
   }
   utl::info FLW 761 "[dict size $nets] nets are routed again"
 
-  # The global routes are made again for every net, with the route stage's layers and
-  # settings (kept in the database). The incremental global routing that stood here did
-  # not route the nets of cells whose master had changed: on L16's routed database their
-  # guides stayed as they were after 474 swaps, and in the first ECO of run L17 the
-  # router took 40 of those nets 100 to 430 um out of their way (net3154, 522 um of wire
-  # on a span of 94 um; slews to 1.68 ns and setup -433 ps at SS), against none over
-  # 73 um in run L14. The full global route took about 3 minutes in the route stage.
+  # The global router routes every net that has no wire at this point, that is the nets
+  # above, and leaves the guides of the rest as the route stage made them; it does not
+  # count the rest's demand. The incremental global routing that stood here did not
+  # route the nets of cells whose master had changed: on L16's routed database their
+  # guides stayed as they were after 474 swaps, and in run L18 the router took 40 of
+  # those nets 100 to 430 um out of their way (net2868, 504 um of wire on a span of
+  # 218 um; slews to 1.68 ns and setup -433 ps at SS), against none over 73 um in L14.
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt -verbose
   # The detailed router then starts again from the global routes with every wire but the
   # unchanged clock nets' removed. Routing

@@ -459,7 +459,6 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
       }
     }
   }
-  set m3 [[[ord::get_db] getTech] findLayer M3]
   set channels 0
   foreach row [dict keys $tile_rows] {
     lassign $row y1 y2
@@ -468,7 +467,7 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
       set x2 [lindex $columns $i 0]
       if {$x2 > $x1} {
         set_global_routing_region_adjustment [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] -layer [$m3 getRoutingLevel] -adjustment 1.0
+          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] -layer M3 -adjustment 1.0
         incr channels
       }
     }

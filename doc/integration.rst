@@ -7,9 +7,8 @@ sees only its ports, which the Brambling-ENC interface document specifies. The o
 follows from the tile. With the tile of run T11 (50.760 x 122.040 um) the lane is
 507.276 x 273.240 um.
 
-Figures below come from tile run T11 and top run L14 unless another run is named.
-T11 is signed off. L14 is not, so every top-level figure and the top's views come
-from a design that has not passed sign-off.
+Figures below come from tile run T11 and top run L20 unless another run is named.
+Both are signed off and make release 1.0.
 
 Views
 -----
@@ -22,7 +21,7 @@ Each level's views are written from its final database,
 
    * - view
      - tile file, run T11
-     - top file, run L14
+     - top file, run L20
      - make target
    * - GDS
      - ``build/enc_tile/results/6_final.gds``
@@ -70,16 +69,10 @@ Its die area is 6,194.8 um2, which meets the goal of at most 6,195 um2.
      - +15.1
      - +7.4
 
-The top's views, in ``build/enc_lane/views``, come from run L14, which is not signed
-off. Sign-off of L14 (``build/signoff/enc_lane_full``) passes setup (+8.7 ps at SS),
-the clocks check, DRC, LVS and IR, and reports the following, each item open in the
-project's list of pending sign-off items:
-
-* hold -7.6 ps at FF on 57 scan inputs of the loop-delay line, in the functional and
-  the shift mode (hold at SS and TT passes),
-* 1 pin over the slew limit at every corner, 0.350 ns at SS (``eco_repeater_196283/A``).
-
-The L14 views therefore come from a design that is not signed off.
+The top's views, in ``build/enc_lane/views``, come from run L20, which is signed off:
+its record run (``build/signoff/enc_lane_full``) and its release run
+(``build/signoff/enc_lane_release``) give SIGNOFF PASS, with setup +12.9 ps at SS and
+hold +4.4 ps at FF on the tile views.
 
 Each tile Liberty corner is written in an OpenROAD session of its own, because with
 several corners loaded every view takes the slow corner's clock-to-output. The top's
@@ -139,7 +132,7 @@ delivering ``clk_core`` to their pins with equal delay.
 Insertion is the late rising arrival from the lane's clock pin to the clock pin of
 each flip-flop, over the top's and all 16 tiles' flip-flops for ``clk_core`` and over
 the top's ``pclk`` flip-flops, since no tile receives ``pclk``. The figures below come
-from a flat timing run of L14 with the T11 tile in every instance, at each corner with
+from a flat timing run of L20 with the T11 tile in every instance, at each corner with
 that corner's parasitics of both levels (``scripts/flat_timing.sh``).
 
 .. list-table::
@@ -155,55 +148,56 @@ that corner's parasitics of both levels (``scripts/flat_timing.sh``).
    * - ``clk_core``
      - SS
      - 29,741
-     - 509.7
-     - 585.9
-     - 546.7
-     - 76.2
+     - 511.0
+     - 592.1
+     - 542.3
+     - 81.0
    * - ``clk_core``
      - TT
      - 29,741
-     - 397.5
-     - 467.3
-     - 440.2
-     - 69.8
+     - 397.4
+     - 471.8
+     - 434.6
+     - 74.4
    * - ``clk_core``
      - FF
      - 29,741
      - 328.4
-     - 411.6
-     - 383.9
-     - 83.1
+     - 409.3
+     - 377.6
+     - 81.0
    * - ``pclk``
      - SS
      - 136
-     - 210.6
-     - 356.3
-     - 279.1
-     - 145.7
+     - 200.5
+     - 349.9
+     - 277.2
+     - 149.5
    * - ``pclk``
      - TT
      - 136
-     - 157.4
-     - 278.1
-     - 209.8
-     - 120.7
+     - 147.6
+     - 271.9
+     - 208.0
+     - 124.3
    * - ``pclk``
      - FF
      - 136
-     - 131.0
-     - 238.0
-     - 174.8
-     - 107.0
+     - 121.2
+     - 232.0
+     - 173.0
+     - 110.8
 
-L14 meets both limits at SS: the latest arrival is 585.9 ps on
-``u_output_stage.g_delay[5].stored_valid``, followed by ``rtile[4]`` (585.3 ps) and
-``rtop`` (583.8 ps), and the spread is 76.2 ps. The earliest are the coefficient
-registers of tile 7 (509.7 ps). The registers that the tree step gives a buffer of
-their own for far loads now get it 55 um short of them on the line from their driver,
-so they no longer come last (``u_core_ctrl.command_stage`` and ``u_filter_sum.sv5..6``
-at 581.3 to 581.5 ps, against 596.5 to 600.1 ps in L12). Within the tiles the skew is
-24.3 ps at SS in every instance, and the tiles' mean arrivals lie between 526.1 and
-568.9 ps at SS.
+L20 meets both limits at SS: the latest arrival is 592.1 ps on
+``u_output_stage.g_delay[5].stored_valid``, followed by ``rtile[4]`` (591.4 ps) and
+``rtop`` (589.9 ps), and the spread is 81.0 ps. The earliest are the coefficient
+registers of tile 7 (511.0 ps). The margin to the 595 ps limit is 2.9 ps, against
+9.1 ps in L14 (585.9 ps on the same register); the 6.2 ps of difference was not
+traced. The registers that the tree step gives a buffer of their
+own for far loads get it 55 um short of them on the line from their driver
+(``u_core_ctrl.command_stage`` and ``u_filter_sum.sv5..6`` at 587.0 to 587.1 ps). Within
+the tiles the skew is 24.3 ps at SS in every instance, and the tiles' mean arrivals lie
+between 527.4 and 557.4 ps at SS (L14: 526.1 to 568.9 ps).
 
 Inside the tile, measured from its own clock pin in T11 (the same tree as T10), the mean arrival is 218.2 ps
 at SS, 161.1 ps at TT and 130.1 ps at FF, with 24.9 ps of skew. Its port registers
@@ -329,8 +323,9 @@ parasitics, by sign-off's power check on the gate-level activity of the testbenc
 run of each workload, over the window of the run that the workload's sign-off
 configuration names. The top's own cells are computed once per workload, and each of
 the 16 tiles is computed in place with its own activity from the same run, which
-makes 48 tile runs. The figures below are from L16 with the T11 tile in place
-(``make power-workloads``, whose tile runs L15 made); L16 is not signed off.
+makes 48 tile runs. The figures below are from L20 with the T11 tile in place
+(``make power-workloads`` in L20's build, reusing the 48 tile runs that L15 made on the
+same tile database).
 
 .. list-table::
    :header-rows: 1
@@ -346,25 +341,25 @@ makes 48 tile runs. The figures below are from L16 with the T11 tile in place
    * - full load
      - ``workload``
      - symbols and errors at full rate
-     - 8.332
+     - 8.579
      - 254.228
-     - 262.560
+     - 262.807
      - 100%
      -
    * - idle (low-power idle)
      - ``idle``
      - no symbol or error valid, coefficients held
-     - 2.923
+     - 2.925
      - 7.691
-     - 10.614
+     - 10.616
      - 4.0%
      - 16%
    * - partial load (2.5GBASE-T)
      - ``partial``
      - valids about one cycle in five, 8 tiles enabled
-     - 4.683
+     - 4.738
      - 37.751
-     - 42.434
+     - 42.489
      - 16.2%
      - 30%
 
@@ -384,7 +379,7 @@ makes 48 tile runs. The figures below are from L16 with the T11 tile in place
      - at most 28%
      - 0.3%
 
-The top's own sign-off of L16 reports 153.1 mW at full load, 147.7 mW idle and 149.5 mW at
+The top's own sign-off power runs of L20 report 153.4 mW at full load, 147.7 mW idle and 149.5 mW at
 partial load. Those figures count each tile as a block at the 9.05 mW that the tile
 reads on its own testbench in T11, whatever the workload, so 144.8 mW of each is the
 same tile figure. The in-place runs use the activity that each tile sees in the lane,
@@ -411,7 +406,7 @@ apart and landing on M9.
 
    * - rail
      - tile, T11 (limit 0.5%)
-     - top, L14 (limit 2.5%)
+     - top, L20 (limit 2.5%)
      - sum (limit 3%)
    * - VDD
      - 0.21% (1.49 mV)
@@ -425,7 +420,7 @@ apart and landing on M9.
 The tile's drop is computed with ideal supplies at its 23 M6 pin shapes of each rail.
 The top's drop is the worst static drop from the modelled bumps
 (``build/signoff/enc_lane_full/ir``). The bump sources were generated for the
-507.276 x 273.240 um outline, which is the outline of L14.
+507.276 x 273.240 um outline, which is the outline of L20.
 
 Test
 ----
@@ -449,7 +444,7 @@ The ``pclk`` flip-flops form chain 8.
      - ports
      - clock
      - cells per tile (T11)
-     - top cells (L14)
+     - top cells (L20)
      - length
    * - 0, 1, 3, 4, 6
      - ``scan_in[c]``, ``scan_out[c]``
@@ -470,8 +465,9 @@ The ``pclk`` flip-flops form chain 8.
      - 134
      - 134
 
-The top's counts come from the scan chain report of L14
-(``build/enc_lane/reports/scan_chains.txt``). Sign-off times the shift mode of each
+The top's counts come from the scan chain report of L20
+(``build/enc_lane/reports/scan_chains.txt``, the same as L14's, since the ECO does not
+change the chains). Sign-off times the shift mode of each
 level at every corner (T10: setup slack 5,329 ps at SS, hold slack 6.6 ps at FF; not
 read again on T11).
 ``make scan`` shifts a pattern through every chain of the final netlists, the tile's
@@ -491,7 +487,7 @@ tile-check``) traces every chain from its ``scan_in`` to its ``scan_out``.
      - 1,755
      - 472
      - pass
-   * - lane, L14
+   * - lane, L20
      - 9 of 9
      - 29,873
      - 7,488
@@ -588,21 +584,20 @@ written with no port load (reports in ``build/checks/liberty_check``).
 What was not run or checked
 ---------------------------
 
-* L14 is not signed off. Sign-off fails on hold at FF (-7.6 ps on 57 scan inputs of
-  the loop-delay line, in the functional and the shift mode) and on one slew
-  (0.350 ns at the input of ``eco_repeater_196283``), and the top's views come from
-  that design. Flat timing of L14 misses hold at FF on the same 57 endpoints.
-* The release run of the top was not made, because L14 is not signed off. The tile's
-  release run (T11) passes.
-* One ``make signoff`` from an empty ``build/`` (run L15) rebuilt the tile exactly as
-  T11, whose record and release runs passed again, but was stopped in the top's ECO,
-  whose router could not clear the shapes of a wide-wire rule. T11 and L14 were built
-  stage by stage, each stage from the committed files named in the run records.
-* The power ratios are L16's, with L15's 48 in-place runs of the T11 tile; L16 is not
-  signed off. Sign-off's own power check of L14 reads 152.8 mW at full load, of L16
-  153.1 mW.
-* ``make handoff`` ran on T11 and L14 and collected 22 files (``HANDOFF PASS``); the
-  set holds a top that is not signed off.
+* L20's build was made stage by stage in a folder of its own, from a copy of L15's
+  build up to the top's route, with the commands of ``make lane-views`` and ``make
+  signoff``. One uninterrupted ``make signoff`` from an empty ``build/`` of the release
+  inputs was not run; L15 ran one from empty up to the top's ECO, and its tile and the
+  top's stages up to routing repeat T11 and L13 exactly.
+* The clock insertion margin at SS is 2.9 ps (592.1 ps against 595 ps); the 6.2 ps by
+  which the top's latest registers moved since L14 was not traced.
+* Two channel nets (``net3116``, ``net3352``) read 305 and 299 ps of slew at SS against
+  320 ps: they kept M3 at the channel's edge, where the ECO's rule that keeps such nets
+  off M3 does not reach.
+* The power ratios use L15's 48 in-place runs of the T11 tile, reused because the tile's
+  database and sources have not changed; sign-off's own power check of L20 reads
+  153.0 mW at full load (record run).
+* ``make handoff`` ran on T11 and L20 (see Views).
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The gate checks that the views
   leave out are listed under Timing views.

@@ -299,3 +299,43 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC not run
      - die 138,608.1 um2
      - ``enc_lane/closure_941ps.rst``
+   * - L17
+     - ``enc_lane`` ECO on L15's route: every weak buffer or inverter on a net over 80 um made strong (474, all LVT)
+     - ECO, stopped after its repair (+0.5 ps against a margin of 8 ps)
+     - +0.5 (ECO repair, before reroute)
+     - not timed
+     - +10.0 (ECO repair)
+     - 0
+     - not routed
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``
+   * - L18
+     - as L17 with thresholds kept, through final
+     - final; sign-off's slack, electrical and clocks checks only
+     - -432.8 (sign-off)
+     - -19,180
+     - not read
+     - 0
+     - 0 router violations; DRC not run
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``
+   * - L19
+     - as L18 with a setup guard on the swaps (461 made strong) and the changed nets' global routes made again
+     - sign-off's slack, electrical and clocks checks (1 slew at SS); full sign-off stopped in DRC when L20 passed
+     - +11.9 (sign-off)
+     - 0
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``
+   * - L20
+     - as L19, with the nets across a row of tiles routed again without M3 in the channels between tile columns
+     - sign-off PASS at the record run and the release run (see record); built in its own folder from L15's route
+     - +12.9 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``, ``release_1.0.rst``

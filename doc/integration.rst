@@ -571,9 +571,10 @@ path to the same port: a top-level run that reads the view sees a tile output up
 20 ps at FF (``hist_out[1]`` 19.3 ps). The flat run of both levels (``make
 flat-timing``) times these paths through the tile's netlist rather than its view.
 
-The L14 lane views pass at SS (``make liberty-check``'s script at commit ``3ad5dd8``):
-no arc is kinder than the flat block, and the clock to every ``scan_out`` pin is 1.8 to
-2.8 ps slower in the view. Read at the constraints' 4 fF alone, as the check did before,
+The L20 lane views pass at SS, TT and FF (``make liberty-check`` at commit
+``d4c24da``): no arc is kinder than the flat block, and the clock to every ``scan_out``
+pin is 1.8 to 2.7 ps slower in the view at SS (1.2 to 1.8 ps at TT, 0.9 to 1.3 ps at
+FF); L14's views read 1.8 to 2.8 ps at SS. Read at the constraints' 4 fF alone, as the check did before,
 those arcs had looked 2.2 to 4.8 ps kinder. The nine ``scan_out`` pins are driven by
 repeaters of the flow's repair across 5.9 to 13.7 fF and 1.2 to 2.9 kOhm of the top's
 wire, which the view carries as the pins' capacitance. The view's tables hold that wire

@@ -375,7 +375,9 @@ tile pins (x of about 71, 193, 315 and 436 um).
 region                      contents
 ==========================  ====================================================
 tile                        one ``enc_tile`` at 58% starting utilization
-channel between two tiles   routing and repeaters only, at most 12 um
+channel between two tiles   routing only, at most 12 um; no rows, so no
+                            repeaters; nets that cross a row of tiles take
+                            M5 there (the top's ECO gives them no M3)
 middle channel              spines, loop-delay line, filter sum, configuration
                             image, register file, coefficient access, reset tree
 west strip                  symbol and sample port registers, scan ports
@@ -412,8 +414,8 @@ beside it. Clock nets run on M4 to M7.
 Every ``clk_core`` flip-flop in the lane sees its clock at most 595 ps after the
 port, and all of them lie within 100 ps of each other across both levels, at SS.
 The budget at SS is 230 ps inside the tile and about 340 ps from the port to the
-tile pins, which leaves room for balancing and repair. Run L14 (flat timing of both levels
-with sign-off's parasitics) reads 509.7 to 585.9 ps at SS with a spread of 76.2 ps.
+tile pins, which leaves room for balancing and repair. Run L20 (flat timing of both levels
+with sign-off's parasitics) reads 511.0 to 592.1 ps at SS with a spread of 81.0 ps.
 
 Each tap group has its own clock gates at its centre, and every gate enable comes
 from a register beside the gate, because the gated clock reaches the gate early.

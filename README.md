@@ -9,38 +9,32 @@ register file.
 
 ![routed top level](runs/enc_lane/enc_lane_final.png)
 
-**The design is not signed off, and release 1.0 is not made.** `enc_tile` passes its
-full sign-off and its release run (SIGNOFF PASS, run T11), and the first `make signoff`
-from an empty `build/` (run L15) rebuilt it with the same figures and passed both runs
-again. `enc_lane` (run L14, built on T11) passes setup (+8.7 ps at SS), the clocks check
-(port skew and clock slews), DRC, LVS, IR drop, power, gate-level simulation,
-equivalence, the RTL check, crossings and the die-area goals. Sign-off still fails on
-hold at FF (-7.6 ps on 57 scan inputs of the loop-delay line) and on one data slew
-(0.350 ns against 0.32 ns at the input of a repeater that legalization moved to the far
-end of its wire). The hold miss came from clock buffers that the ECO's legalization moved.
-The ECO now locks every cell it does not change, and on run L16 (the ECO again in L15's
-build) sign-off's timing checks pass setup (+4.9 ps at SS) and hold (+4.6 ps), with the
-clocks check; two other pins are over the slew limit there (0.336 and 0.323 ns at SS),
-and L16's DRC, LVS, views and full sign-off were not run. L15 had stopped in its ECO,
-because a wide-wire rule tried for the slew leaves shapes that ASAP7's upper layers
-forbid; the rule is out again. The project's own checks on L14 pass flat timing at SS
-(+8.7 ps), the clock insertion (509.7 to 585.9 ps at SS against 595, spread 76.2 ps) and the Liberty
-comparison at both levels and every corner (the check now reads an output's tables at
-the load a parent presents); flat hold at FF misses on the same 57 scan inputs. Every
-open item stands in `signoff/pending` with its figure and cause, and
-`runs/enc_lane/closure_941ps.rst` gives the causes and the next fixes.
+**Both levels are signed off.** `enc_tile` (run T11) and `enc_lane` (run L20, built on
+T11) each give SIGNOFF PASS in their record runs and in their release runs, which
+mark release 1.0 (see below and `runs/release_1.0.rst`). L20 passes setup (+12.9 ps at
+SS), hold (+4.4 ps at FF), slews and capacitances at every corner, the clocks check,
+DRC, LVS, IR drop (VDD 0.75%, VSS 0.80%), power, gate-level simulation, equivalence,
+crossings, the RTL check, mutants and the die-area goals. The project's own checks on
+L20 are in the table below and in `runs/enc_lane/closure_941ps.rst` ("Sign-off of
+L20"); `signoff/pending` holds no sign-off row. L20's two slowest data pins read 305
+and 299 ps at SS against 320 ps: two channel nets that the ECO's rule for such nets
+missed by one grid cell (written down in the record).
 
-`make handoff` collects the views of T11 and L14 (HANDOFF PASS, 22 files; the top in
-that set is not signed off), and `doc/integration.rst` lists them with their runs.
+`make handoff` collects the views of T11 and L20 (HANDOFF PASS, 22 files), and `doc/integration.rst` lists them
+with their runs.
 
-Figures come from runs T11 and L14, built on this machine: T11 from the inputs of commit
-`a55d1b7` (the tile's ECO and views on T10's routed database), L14 from those of commit
-`6d486eb` (the top from synthesis on T11 as run L13 of commit `e69a31c`, then the
-ECO stage again). The Liberty comparison of L14 is from the check of commit `3ad5dd8`.
-The power ratios come from L16 (commit `7b65604`) with L15's in-place runs of the T11
-tile. T11 and L14 were built stage by stage with `make tile-views` and `make lane-views` and
-judged with the commands of `make signoff`; run L15 (`make signoff` from an empty
-`build/`, commit `42b9782` for its ECO) did not reach the top's sign-off.
+Figures come from runs T11 and L20, built on this machine: T11 from the inputs of commit
+`a55d1b7` (unchanged since, rebuilt identically from an empty `build/` in run L15), L20
+from those of commit `5d4c5d6` (L15's route of the top, then the ECO stage again), with
+sign-off and the own checks at commits `4c9a8b3` and `d4c24da`, which differ only in
+`runs/signoff.csv`. L20 was built stage by stage
+in a folder of its own, from a copy of L15's build up to the route, with the commands
+of `make lane-views` and `make signoff`; one uninterrupted `make signoff` from an empty
+`build/` of these inputs was not run (L15 ran one up to the top's ECO).
+
+**Release 1.0** is commit `d4c24da`: the release runs (`signoff run --release`) of
+T11 and L20 give SIGNOFF PASS at both levels; `runs/release_1.0.rst` keeps their times,
+verdicts and what they left unchecked.
 
 **RTL freeze** is declared at commit `952c7ac`. Changes since, each with its reason from
 a report: the spine in four copies (flat timing of L7, design review row DR-17) and the
@@ -63,24 +57,22 @@ channels between columns and a middle channel of 20.52 um.
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11 |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | T11 |
 | tile IR drop | at most 0.5% | VDD 0.21%, VSS 0.24% | T11 |
-| top sign-off | SIGNOFF PASS | FAIL, misses in `signoff/pending` | L14 |
-| top setup / hold (tile views) | 0 / 0 | +8.7 ps SS / -7.6 ps FF (57 scan inputs) | L14 |
-| top setup / hold (tile views) | 0 / 0 | +4.9 ps / +4.6 ps (sign-off's slack check alone) | L16 |
-| flat timing of both levels | 0 / 0 | setup +8.7 ps SS, hold -7.6 ps FF (the same 57 scan inputs) | L14 |
-| top die area | at most 138,609 um2 | 138,608.1 um2 | L14 |
-| top IR drop at the bumps | at most 2.5% | VDD 0.75%, VSS 0.80% | L14 |
-| clock insertion, every flop of both levels | at most 595 ps at SS | 509.7 to 585.9 ps | L14 |
-| clock skew across both levels | at most 100 ps | 76.2 ps | L14 |
-| slew | 320 ps, clock pins 60 ps at TT | 1 pin at 350 ps (SS); clock pins pass | L14 |
-| slew | 320 ps, clock pins 60 ps at TT | 2 pins at 336 and 323 ps (SS); clock pins pass | L16 |
-| channels between tiles | at most 12 um | 10.152 um | L14 |
-| flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L14 |
-| SLVT share of cells | at most 28% | 0.3% (final netlists) | L14 |
-| idle / partial-load power | at most 16% / 30% of full load | 4.0% / 16.2% (10.6 / 42.4 of 262.6 mW) | L16, T11 in place |
-| no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L16, T11 in place |
-| scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells) | T11, L14 |
+| top sign-off | SIGNOFF PASS | PASS, release run PASS | L20 |
+| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20 |
+| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20 |
+| top die area | at most 138,609 um2 | 138,608.1 um2 | L20 |
+| top IR drop at the bumps | at most 2.5% | VDD 0.75%, VSS 0.80% | L20 |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20 |
+| clock skew across both levels | at most 100 ps | 81.0 ps | L20 |
+| slew | 320 ps, clock pins 60 ps at TT | pass at every corner (worst data pin 305 ps at SS; clock pins 49.9 ps at TT) | L20 |
+| channels between tiles | at most 12 um | 10.152 um | L20 |
+| flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L20 |
+| SLVT share of cells | at most 28% | 0.3% (final netlists) | L20 |
+| idle / partial-load power | at most 16% / 30% of full load | 4.0% / 16.2% (10.6 / 42.5 of 262.8 mW) | L20, T11 in place |
+| no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L20, T11 in place |
+| scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells, 7,488 shifts) | T11, L20 |
 | four-state reset run | no unknown output | pass at both levels | `make fourstate` |
-| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF at both levels | T11, L14 |
+| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF at both levels | T11, L20 |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
 | mutants | 26 of 30, 14 of 20 control | tile 30/30, 20/20; lane 30/30, 20/20 | `make mutants` |
 

@@ -60,12 +60,19 @@ ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating
 OWN_CHECKS = fourstate scan gating flat-timing clock-skew power-workloads liberty-check
 SIGNOFF_FLAGS ?=
 
+# The 48 tile power runs in place need only the routed tile and the lane's RTL bench,
+# so they run beside the top's build (two at a time) and the own checks then reuse them.
+EARLY_POWER_JOBS ?= 2
+
 signoff:
 	$(MAKE) tile-views
+	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) power-workloads-tiles POWER_JOBS=$(EARLY_POWER_JOBS) > build/signoff/power_tiles_early.log 2>&1 & early=$$!; \
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_tile_record || status=1; \
-	$(MAKE) lane-views || exit 1; \
+	$(MAKE) lane-views || { wait $$early; exit 1; }; \
 	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full || status=1; \
+	wait $$early || { echo "tile power runs in place failed, log in build/signoff/power_tiles_early.log"; status=1; }; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v || status=1; \
 	exit $$status

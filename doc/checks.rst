@@ -676,6 +676,13 @@ judges with the tile runs that are already there. ``--reuse`` makes only the til
 runs that are missing or stale. ``--out`` moves the folders, and
 ``--config-prefix`` and ``--tile-config`` take other configurations.
 
+``make signoff`` uses that split: once the tile's views exist it starts ``make
+power-workloads-tiles`` with two runs at a time (``EARLY_POWER_JOBS``, log in
+``build/signoff/power_tiles_early.log``) beside the tile's sign-off and the top's
+build, waits for it after the top's sign-off, and its own checks then run
+``make power-workloads``, which reuses those 48 runs and makes the three lane runs.
+A failed early call fails ``make signoff``.
+
 A tile run simulates the whole lane with one tile as a netlist. It takes about 7
 to 8 minutes on an idle machine, most of it in the Verilator build and the C++
 compile, and each compile job needs about 1.5 GB. Six runs at a time can

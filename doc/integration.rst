@@ -192,8 +192,11 @@ L20 meets both limits at SS: the latest arrival is 592.1 ps on
 ``u_output_stage.g_delay[5].stored_valid``, followed by ``rtile[4]`` (591.4 ps) and
 ``rtop`` (589.9 ps), and the spread is 81.0 ps. The earliest are the coefficient
 registers of tile 7 (511.0 ps). The margin to the 595 ps limit is 2.9 ps, against
-9.1 ps in L14 (585.9 ps on the same register); the 6.2 ps of difference was not
-traced. The registers that the tree step gives a buffer of their
+9.1 ps in L14 (585.9 ps on the same register). The 6.2 ps of difference is the wire of
+the trunk's last branch, ``clk_trunk_4_net``: the route stage laid it mostly on M6
+(53.5 fF at SS), where L14's ECO had routed it again on M4 and M2 (45.5 fF), and the ECO
+has kept the route stage's clock wires since L15 (record of the top, "The 6.2 ps of clock
+insertion from L14 to L20, traced"). The registers that the tree step gives a buffer of their
 own for far loads get it 55 um short of them on the line from their driver
 (``u_core_ctrl.command_stage`` and ``u_filter_sum.sv5..6`` at 587.0 to 587.1 ps). Within
 the tiles the skew is 24.3 ps at SS in every instance, and the tiles' mean arrivals lie
@@ -590,8 +593,10 @@ What was not run or checked
   signoff``. One uninterrupted ``make signoff`` from an empty ``build/`` of the release
   inputs was not run; L15 ran one from empty up to the top's ECO, and its tile and the
   top's stages up to routing repeat T11 and L13 exactly.
-* The clock insertion margin at SS is 2.9 ps (592.1 ps against 595 ps); the 6.2 ps by
-  which the top's latest registers moved since L14 was not traced.
+* The clock insertion margin at SS is 2.9 ps (592.1 ps against 595 ps). The 6.2 ps by
+  which the top's latest registers moved since L14 is the M6 wire of
+  ``clk_trunk_4_net``; routing the trunk nets on M4 and M5 would take it back, and was
+  not tried.
 * Two channel nets (``net3116``, ``net3352``) read 305 and 299 ps of slew at SS against
   320 ps: they kept M3 at the channel's edge, where the ECO's rule that keeps such nets
   off M3 does not reach.

@@ -86,6 +86,7 @@ channels between columns and a middle channel of 20.52 um.
     make lane-views    # top to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC)
     make handoff       # both levels' views collected under build/handoff with a manifest
     make signoff       # both levels from RTL, sign-off of each, then the own checks
+                       # (the 48 tile power runs in place run beside the top's build)
     make power-workloads  # full, idle and partial power, every tile in place
 
 Tools needed: `signoff` (the project's sign-off command, which judges the design and

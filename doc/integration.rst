@@ -589,10 +589,10 @@ What was not run or checked
 ---------------------------
 
 * L20's build was made stage by stage in a folder of its own, from a copy of L15's
-  build up to the top's route, with the commands of ``make lane-views`` and ``make
-  signoff``. One uninterrupted ``make signoff`` from an empty ``build/`` of the release
-  inputs was not run; L15 ran one from empty up to the top's ECO, and its tile and the
-  top's stages up to routing repeat T11 and L13 exactly.
+  build up to the top's route. Run L21, one uninterrupted ``make signoff`` from an
+  empty ``build/`` on the release inputs, made the same final netlists, views and GDS
+  (time stamps aside), passed sign-off at both levels and every own check, and its
+  ``make handoff`` passed with the same 22 files; no release run was made on it.
 * The clock insertion margin at SS is 2.9 ps (592.1 ps against 595 ps). The 6.2 ps by
   which the top's latest registers moved since L14 is the M6 wire of
   ``clk_trunk_4_net``; routing the trunk nets on M4 and M5 would take it back, and was
@@ -600,9 +600,10 @@ What was not run or checked
 * Two channel nets (``net3116``, ``net3352``) read 305 and 299 ps of slew at SS against
   320 ps: they kept M3 at the channel's edge, where the ECO's rule that keeps such nets
   off M3 does not reach.
-* The power ratios use L15's 48 in-place runs of the T11 tile, reused because the tile's
-  database and sources have not changed; sign-off's own power check of L20 reads
-  153.0 mW at full load (record run).
+* The power ratios of L20 used L15's 48 in-place runs of the T11 tile, reused because
+  the tile's database and sources had not changed; L21 made all 48 again from empty and
+  read the same figures. Sign-off's own power check of L20 and L21 reads 153.0 mW at
+  full load (record runs).
 * ``make handoff`` ran on T11 and L20 (see Views).
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The gate checks that the views

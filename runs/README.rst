@@ -339,3 +339,23 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2
      - ``enc_lane/closure_941ps.rst``, ``release_1.0.rst``
+   * - T11 again
+     - ``enc_tile`` in ``make signoff`` from an empty ``build/`` (part of L21)
+     - sign-off PASS; figures and final netlist equal T11's
+     - +11.7 (sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0; DRC and LVS pass
+     - die 6,194.8 um2
+     - ``enc_lane/closure_941ps.rst``
+   * - L21
+     - one ``make signoff`` from an empty ``build/`` on the release inputs (commit ``1a2494a``), 4 h 13.5 min
+     - sign-off PASS at both levels and every own check; netlist, views and GDS equal L20's (time stamps aside)
+     - +12.9 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2
+     - ``enc_lane/closure_941ps.rst``

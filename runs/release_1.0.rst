@@ -69,3 +69,9 @@ shift, four-state, gating and SLVT shares, power workloads, Liberty comparison a
 corners and both levels) pass; their figures are in ``runs/enc_lane/closure_941ps.rst``
 ("Sign-off of L20") and ``doc/integration.rst``. ``make handoff`` on T11 and L20: HANDOFF
 PASS, 22 files.
+
+Run L21 (commit ``1a2494a``, the same design inputs) rebuilt both levels with one
+uninterrupted ``make signoff`` from an empty ``build/``: SIGNOFF PASS at both levels,
+every own check passes, and the final netlists, views and GDS equal those of this
+release apart from time stamps (``runs/enc_lane/closure_941ps.rst``, "Run L21"). The
+release runs above were not repeated on it.

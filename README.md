@@ -23,14 +23,16 @@ missed by one grid cell (written down in the record).
 `make handoff` collects the views of T11 and L20 (HANDOFF PASS, 22 files), and `doc/integration.rst` lists them
 with their runs.
 
-Figures come from runs T11 and L20, built on this machine: T11 from the inputs of commit
-`a55d1b7` (unchanged since, rebuilt identically from an empty `build/` in run L15), L20
-from those of commit `5d4c5d6` (L15's route of the top, then the ECO stage again), with
-sign-off and the own checks at commits `4c9a8b3` and `d4c24da`, which differ only in
-`runs/signoff.csv`. L20 was built stage by stage
-in a folder of its own, from a copy of L15's build up to the route, with the commands
-of `make lane-views` and `make signoff`; one uninterrupted `make signoff` from an empty
-`build/` of these inputs was not run (L15 ran one up to the top's ECO).
+Figures come from runs T11 and L20, built on this machine, and were made again by run
+L21: one uninterrupted `make signoff` from an empty `build/` on a clean clone of commit
+`1a2494a` (4 h 13.5 min, exit status 0), whose design inputs are those of release 1.0.
+L21 gave SIGNOFF PASS at both levels and passed every own check, and its final netlists,
+views and GDS equal T11's and L20's (time stamps aside), so the figures, the picture and
+the worst paths of L20 are L21's too (record of the top, "Run L21"). T11 was built from
+the inputs of commit `a55d1b7` and L20 from those of `5d4c5d6`, stage by stage from a
+copy of L15's build; their sign-off and own checks ran at `4c9a8b3` and `d4c24da`.
+The clock insertion margin at SS (2.9 ps) is traced to the M6 wire of one trunk net,
+which a later build could route on M4 and M5.
 
 **Release 1.0** is commit `d4c24da`: the release runs (`signoff run --release`) of
 T11 and L20 give SIGNOFF PASS at both levels; `runs/release_1.0.rst` keeps their times,
@@ -53,26 +55,26 @@ channels between columns and a middle channel of 20.52 um.
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion |
 | error to coefficient latency | at most 7 cycles | 4 | model comparison in every bench run |
 | adaptation residual (mean abs, last 256 outputs) | at most 12 | 5.14 | bench `adapt_full` |
-| tile sign-off | SIGNOFF PASS | PASS, release run PASS | T11 |
-| tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11 |
-| tile die area | at most 6,195 um2 | 6,194.8 um2 | T11 |
-| tile IR drop | at most 0.5% | VDD 0.21%, VSS 0.24% | T11 |
-| top sign-off | SIGNOFF PASS | PASS, release run PASS | L20 |
-| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20 |
-| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20 |
-| top die area | at most 138,609 um2 | 138,608.1 um2 | L20 |
-| top IR drop at the bumps | at most 2.5% | VDD 0.75%, VSS 0.80% | L20 |
-| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20 |
-| clock skew across both levels | at most 100 ps | 81.0 ps | L20 |
-| slew | 320 ps, clock pins 60 ps at TT | pass at every corner (worst data pin 305 ps at SS; clock pins 49.9 ps at TT) | L20 |
-| channels between tiles | at most 12 um | 10.152 um | L20 |
-| flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L20 |
-| SLVT share of cells | at most 28% | 0.3% (final netlists) | L20 |
-| idle / partial-load power | at most 16% / 30% of full load | 4.0% / 16.2% (10.6 / 42.5 of 262.8 mW) | L20, T11 in place |
-| no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L20, T11 in place |
-| scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells, 7,488 shifts) | T11, L20 |
+| tile sign-off | SIGNOFF PASS | PASS (T11, L21), release run PASS (T11) | T11, L21 |
+| tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11, L21 |
+| tile die area | at most 6,195 um2 | 6,194.8 um2 | T11, L21 |
+| tile IR drop | at most 0.5% | VDD 0.21%, VSS 0.24% | T11, L21 |
+| top sign-off | SIGNOFF PASS | PASS (L20, L21), release run PASS (L20) | L20, L21 |
+| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 |
+| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 |
+| top die area | at most 138,609 um2 | 138,608.1 um2 | L20, L21 |
+| top IR drop at the bumps | at most 2.5% | VDD 0.75%, VSS 0.80% | L20, L21 |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20, L21 |
+| clock skew across both levels | at most 100 ps | 81.0 ps | L20, L21 |
+| slew | 320 ps, clock pins 60 ps at TT | pass at every corner (worst data pin 305 ps at SS; clock pins 49.9 ps at TT) | L20, L21 |
+| channels between tiles | at most 12 um | 10.152 um | L20, L21 |
+| flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L20, L21 |
+| SLVT share of cells | at most 28% | 0.3% (final netlists) | L20, L21 |
+| idle / partial-load power | at most 16% / 30% of full load | 4.0% / 16.2% (10.6 / 42.5 of 262.8 mW) | L20, L21, T11 in place |
+| no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L20, L21, T11 in place |
+| scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells, 7,488 shifts) | T11, L20, L21 |
 | four-state reset run | no unknown output | pass at both levels | `make fourstate` |
-| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF at both levels | T11, L20 |
+| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF at both levels | T11, L20, L21 |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` |
 | mutants | 26 of 30, 14 of 20 control | tile 30/30, 20/20; lane 30/30, 20/20 | `make mutants` |
 

@@ -43,7 +43,7 @@
  ``clk_core`` or ``pclk`` edge number), the signal and the expected and actual
  values, and after ten errors it stops with ``BENCH FAIL`` and ``$error``. A
  watchdog ends the run with ``BENCH FAIL`` if simulated time passes 100 ns beyond
-@@ -39,37 +47,53 @@
+@@ -39,37 +47,57 @@
  Runs
  ----
  
@@ -100,11 +100,15 @@
 +``sum_enable``      top    SUM_ENABLE: reset value, each filter left out alone, bits of
 +                           tiles that start no filter, every filter out and in at once,
 +                           a write while an apply is pending, a filter left out while
-+                           adapting
++                           adapting, put back with FREEZE cleared in the same apply and
++                           in a later one, and the partial sums that tiles 13 and 6
++                           hold when they are enabled again in mid-traffic
 +``random_map_sum``  top    random maps with random SUM_ENABLE values, and SUM_ENABLE
 +                           changed alone
 +``reset_core_sum``  top    ``rst_core_n`` alone in every ``clk_core`` cycle of an apply
-+                           that changes SUM_ENABLE
++                           that changes SUM_ENABLE, then six more, each with a
++                           SUM_ENABLE write ending at the first, second or third
++                           ``pclk`` edge after ``rst_core_n`` falls
 +``reset_apb_sum``   top    ``presetn`` alone in every ``pclk`` cycle of an apply that
 +                           changes SUM_ENABLE
 +``tile_stream``     tile   the multiply-add chain at several valid rates
@@ -124,7 +128,7 @@
  
  Checks
  ------
-@@ -105,6 +129,16 @@
+@@ -105,6 +133,16 @@
                                 rows, and low after two rows of ``presetn`` low
  idle APB outputs        top    ``prdata`` is 0 outside the access phase of a read, and
                                 ``pslverr`` is 0 outside an access phase
@@ -141,7 +145,7 @@
  throughput              top    prints ``FIGURE msym_per_s``, the checked valid outputs
                                 per microsecond from the first to the last of them
  residual                top    runs named ``adapt_*`` print ``FIGURE residual_first``
-@@ -134,4 +168,4 @@
+@@ -134,4 +172,4 @@
  
  A vector file is rejected when it cannot be opened, when its row count is out of
  range, or when a row is missing or has a bit set in a field that must be zero.

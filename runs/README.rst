@@ -117,7 +117,8 @@ lines, the diagnosis and the fix of each deciding run.
      - +6.6
      - 0
      - 0
-     - die 6,194.8 um2, 3,585.3 um2 of cells, 59.0% at the start of placement
+     - die 6,194.8 um2, 3,585.3 um2 of cells; utilization at the start of placement not
+       measured in this run (the floorplan check reads 58.27% on the same outline in L21)
      - ``enc_lane/closure_941ps.rst``
    * - L1
      - ``enc_lane``

@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci signoff clean \
+.PHONY: all vectors model-test bench bench-tile bench-lane coverage mutants fourstate scan gating ci ci-mutants signoff clean \
 	flat-timing clock-skew power-workloads liberty-check floorplan-check
 
 all: bench
@@ -69,7 +69,13 @@ floorplan-check:
 -include flow/enc_lane.mk
 -include flow/enc_lane_sum_enable.mk
 
-ci: model-test bench coverage mutants fourstate tile-ci lane-ci gating sum-enable-bench sum-enable-coverage sum-enable-mutants
+ci: model-test bench coverage fourstate tile-ci lane-ci gating sum-enable-bench sum-enable-coverage ci-mutants
+
+# The mutant runs of release 1.0's levels and of the patched lane take most of CI's time
+# (420 s and 372 s one after the other at eight jobs), so CI runs them side by side.
+CI_MUTANT_JOBS ?= 7
+ci-mutants:
+	$(MAKE) --no-print-directory -j 2 -O mutants sum-enable-mutants JOBS=$(CI_MUTANT_JOBS)
 
 # every level from a clean checkout to GDS, release 1.0 and then the ECO of release 1.1,
 # then sign-off and the own checks

@@ -3,28 +3,60 @@ load_design 6_0_placed.odb 6_0_release.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Every signal wire but the clock tree's is routed again, as release 1.0's own ECO
-# stage does. Routing only the ECO's nets failed on this database in every form
-# tried: the detailed router stopped on a pin without an access point (DRT-1231 on
-# the D pin of an unchanged loop-delay register, with and without a pin access run
-# over every instance first), and with the other nets held as special wires it left
-# 137 corner and end-of-line markers against them, which it does not check, and
-# further rounds over the nets in those markers did not converge (188, then 160
-# markers). The clock nets keep their wires unless the ECO gave them a pin.
-set kept 0
-set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr count
+# Only the nets that the ECO touched are routed. The ECO stage took the wires of every
+# net on a new cell; every other net keeps its release 1.0 wires, and the detailed
+# router treats those as fixed in its first three rounds (its incremental mode for nets
+# that come routed) and then reroutes only what lies beside its markers. The fillers that
+# the ECO stage placed go before routing and come back after it, as in release 1.0's own
+# ECO stage, so that the router meets the rows as release 1.0's router did.
+remove_fillers
+
+# Pins whose release 1.0 wire the router cannot join (DRT-1231, "does not have access
+# point", in the first round of the trial runs, although pin access finds points on
+# every pin): their nets lose their wires and are routed again with the ECO's.
+set no_access_pins {
+  {u_loop_delay.g_entry\[28\].stored\[12\]$_DFF_P_/D}
 }
-utl::info FLW 804 "$count nets lose their wires and are routed again, $kept clock nets keep theirs"
+set count 0
+foreach pin $no_access_pins {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 814 "no instance for $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 814 "no net on $pin"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+}
+
+# The global router writes guides for every net. The nets that keep their wires get
+# their release 1.0 guides back, so that any the detailed router tears up near a
+# marker stays in the gcells that its wires used.
+set guides {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr routed
+    continue
+  }
+  set list {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set guides [$net getName] $list
+}
+utl::info FLW 804 "$routed nets are routed ($count of them for pins without access), [dict size $guides] keep their wires"
 
 # The channels between tile columns have no rows, and M3 there is too resistive for the
 # 125 um runs (release 1.0's ECO, run L19), so the global router gets no M3 in them.
@@ -48,9 +80,23 @@ foreach row [dict keys $rows] {
       [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] -layer M3 -adjustment 1.0
   }
 }
-
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+
+dict for {name list} $guides {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $list {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 

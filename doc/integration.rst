@@ -623,8 +623,8 @@ lists the cells added and the nets routed again.
 
 ``make handoff`` collects release 1.1 (the tile and the ECO's top) into
 ``build/handoff`` and ``make handoff-1.0`` collects release 1.0 into
-``build/handoff_1.0``. On E1's build ``make handoff`` gave HANDOFF PASS with 22 files,
-its top's functional SDC equal to the one that E1's views step wrote. ``make lane-views`` still builds release 1.0's top from its own
+``build/handoff_1.0``. On E2's build ``make handoff`` gave HANDOFF PASS with 22 files,
+its top's functional SDC equal to the one that E2's views step wrote. ``make lane-views`` still builds release 1.0's top from its own
 RTL and scripts, and ``make signoff`` builds and signs off both.
 
 The 32 new flip-flops are scan cells. The 16 ``pclk`` flops join chain 8 and the 16
@@ -662,20 +662,23 @@ and clear it only in a later apply after the filter is back, since a filter that
 out keeps adapting on an error that no longer depends on its output (specification,
 "Filter sum and output"). A lane that never writes SUM_ENABLE behaves as release 1.0.
 
-Run E1 built release 1.1's top (run record, "Results"). Its sign-off passes 29
-checks, with setup +8.9 ps at SS and hold +1.5 ps at FF on the tile views, IR drop
-1.32% (VDD) and 1.40% (VSS) at full load, DRC, LVS and equivalence with the patched
-synthesis. Release 1.1 is not made: the goal on nets routed again fails (11,747 against
-688, since the ECO routes every signal wire but the clock tree's again), the latest
-``clk_core`` insertion at SS is 599.6 ps against 595, and the flat hold at FF reads
--0.0 ps on one endpoint. All three stand in ``signoff/pending``. The timing figures
-above this section are release 1.0's.
+Run E2 built release 1.1's top (run record, "Results"). It routed only the ECO's 220
+nets and kept every other wire of release 1.0, the clock tree's among them. Its
+sign-off passes 29 checks, with setup +12.1 ps at SS and hold +0.4 ps at FF on the tile
+views, IR drop 1.32% (VDD) and 1.40% (VSS) at full load, DRC, LVS and equivalence with
+the patched synthesis, and every own check passes: flat setup +12.1 ps at SS and hold
++0.4 ps at FF, the latest ``clk_core`` insertion at SS 592.6 ps (limit 595, release 1.0
+592.1 ps) with 81.3 ps of spread. Release 1.1 is not made: sign-off's goal on nets
+routed again reads 696 against at most 688, and stands in ``signoff/pending``. The
+hold margin at FF of release 1.1 is +0.4 ps, on a ``pclk`` path between APB registers,
+against +4.4 ps in release 1.0. The timing figures above this section are release
+1.0's.
 
 What was not run or checked
 ---------------------------
 
-* Release 1.1's ECO (run E1) was built and signed off in L21's build folder, not by
-  one ``make signoff`` from an empty ``build/``, and its release run was not made. Its
+* Release 1.1's ECO (run E2) was built and signed off in L21's build folder, not by
+  one ``make signoff`` from an empty ``build/``; its release run fails on the open goal. Its
   tile runs in place are L21's, taken on the grounds that the tile and its stimulus
   are unchanged, without a tile run on the patched bench.
 * L20's build was made stage by stage in a folder of its own, from a copy of L15's

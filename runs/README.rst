@@ -390,3 +390,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, 122 cells added
      - ``enc_lane/eco_sum_enable.rst``
+   * - E2
+     - ``enc_lane_sum_enable``: as E1, but only the ECO's 220 nets routed; release 1.0's other wires and guides kept, the detailed router's incremental rounds; 11 threshold swaps after routing
+     - sign-off: 29 checks pass, the goal on nets routed again open (696 against 688); every own check passes (clock insertion 592.6 ps, flat hold +0.4 ps); release run fails on the open goal
+     - +12.1 (sign-off)
+     - 0
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2, 122 cells added
+     - ``enc_lane/eco_sum_enable.rst``

@@ -60,7 +60,7 @@ Every release 1.0 cell is locked while the new cells are legalized, so none move
 
 .. image:: enc_lane_sum_enable.png
 
-The picture (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
+The picture of run E2 (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
 drawn, and the wires of their nets in orange: the decode and error logic at the APB
 pins on the south edge, the registers and read logic in the middle channel, and the
 mask gates beside each tile's sum inputs.
@@ -68,15 +68,36 @@ mask gates beside each tile's sum inputs.
 Routing
 -------
 
-The ECO routes every signal wire but the clock tree's again, as release 1.0's own ECO
-stage does (``flow/enc_lane/eco.tcl``), with M3 taken from the global router in the
-channels between tile columns. 13,064 nets lose their wires, and 614 clock nets keep
-theirs. The nets on new cells, clock leaves among them, lose theirs in ``eco.tcl``.
-The detailed router ended at 0 violations after 9 iterations, in 58 min on 12 threads
-(7,438, 1,072, 714, 64, 22, 6, 6, 0), close to release 1.0's ECO (7,396, 1,067, 840,
-42, 2, 2, 0).
+Run E2 routes only the ECO's nets. The ECO stage takes the wires of every net on a new
+cell (90 nets), and ``flow/enc_lane_sum_enable/route.tcl`` then:
 
-Routing only the ECO's nets was tried first, in every form below, and failed:
+* removes the fillers before routing and places them again after it, as release 1.0's
+  own ECO stage does;
+* takes the wires of the one unchanged net whose pin the detailed router could not
+  join to its kept wire (``net3007`` on ``u_loop_delay.g_entry[28].stored[12]/D``,
+  ``DRT-1231`` in the trials below), listed by name in the script;
+* runs the global router for every net, with M3 taken from it in the channels between
+  tile columns, and gives every net that keeps its wires its release 1.0 guides back;
+* runs the detailed router. Nets that come routed are held as they are in its first
+  three rounds (its incremental mode); the later repair rounds may route again the
+  nets beside a marker.
+
+220 nets were routed (the 90, ``net3007`` and 129 new nets) and 13,677 kept their
+wires, the clock tree's among them. The detailed router ended at 0 violations after 7
+rounds (1,732, 550, 509, 52, 3, 3, 0) in 30 min on 12 threads; the ECO stage took
+1,898 s in all.
+
+Sign-off's frozen check counts 696 nets routed again, against the goal of at most 688
+set before the ECO ran. ``scripts/net_changes.py``, a diagnostic that compares the
+routing of every net of the start and final DEF that the frozen check writes, finds
+716 nets with new wires (it counts every new net with wires): 122 new nets, 90 nets on
+new cells, 202 release 1.0 nets within 2 um of a new cell, 95 within 5 um and 207
+further away, all of those in the middle channel between x = 150 and 225 um, where the
+new nets from the registers run to the tiles' mask gates. The 509 markers left after
+the three incremental rounds lie between new wires and kept ones, mostly M2 shorts and
+spacing over the new cells, and the repair rounds clear them by routing both again.
+
+Earlier forms, in order:
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +105,12 @@ Routing only the ECO's nets was tried first, in every form below, and failed:
    * - trial
      - what was routed
      - outcome
-   * - detailed router on the ECO database
+   * - detailed router on the ECO database, every net given new guides by the global
+       router
      - the 228 nets on new cells, the rest kept as routed
      - ``[ERROR DRT-1231] Pin u_loop_delay.g_entry\[28\].stored\[12\]$_DFF_P_/D does
-       not have access point`` in the 0th iteration, at 60% with 1,173 violations. The
-       pin is on ``net3007``, which no new cell touches, so the router had torn up a
-       net of release 1.0. Its pin access had covered 2,013 pins.
+       not have access point`` in the 0th round, at 60% with 1,173 violations, on
+       ``net3007``, which no new cell touches. Its pin access had covered 2,013 pins.
    * - the same after a pin access run over all 83,970 instances, then
        ``detailed_route -no_pin_access``
      - as above
@@ -116,32 +137,43 @@ Routing only the ECO's nets was tried first, in every form below, and failed:
      - 517 nets
      - with both layers gone, ``DRT-0255`` (no path for ``net2980``); with a fifth of
        them left, 190 markers
-
-The goal of at most 688 nets routed again (5% of the top's nets) was set for routing of
-the ECO's nets alone, and the full reroute misses it. It stands in ``signoff/pending``.
+   * - run E1: every signal wire but the clock tree's routed again, as release 1.0's own
+       ECO stage does
+     - 13,064 nets
+     - 0 violations after 9 rounds in 58 min; sign-off counts 11,747 nets routed again,
+       and the new wires beside the kept clock wires moved the clock arrivals later
+       (below)
+   * - on E1's ECO database: the kept nets given their release 1.0 guides back
+     - 219 nets, 13,678 kept
+     - the same DRT-1231 on the same pin, at 60% with 976 violations
+   * - as above, with the fillers removed before routing
+     - 219 nets, 13,678 kept
+     - the same DRT-1231 on the same pin
+   * - as above, with ``net3007``'s wires taken too (the form of E2)
+     - 220 nets, 13,677 kept
+     - 0 violations after 7 rounds in 30 min
 
 After routing, the timing stage (``flow/enc_lane_sum_enable/timing.tcl``) swaps LVT and
 RVT cells on the ``clk_core`` paths within 8 ps of their setup limit at SS for their
-SLVT twins, which keep footprint and pins, so no wire changes.
+SLVT twins, which keep footprint and pins, so no wire changes. On E2 it swapped 11
+cells (E1: 67). Its own timing, with the flow's constraints, read -1.6 ps at SS before
+and after the swaps, on paths from the ``scan_en`` port to scan-enable pins of APB
+registers that hold no swappable cell; the flow's constraints leave ``scan_en`` free,
+and sign-off's modes hold it by case analysis.
 
 Results
 -------
 
-Run E1 is one ``make sum-enable-views`` on this machine on 2026-12-26 in L21's build
-folder, from release 1.0's final top (L20's, rebuilt by L21), followed by the sign-off of
-``signoff/enc_lane_sum_enable.toml`` with ``--record`` and the ECO's own checks. The ECO
-stage took 3,498 s (58 min of it routing), the timing stage 41 s, the final stage 124 s
-and the views 338 s.
+Run E2 is one ``make sum-enable-views`` on this machine on 2026-12-26 in L21's build
+folder, from the inputs of commit ``077d87f``, from release 1.0's final top (L20's,
+rebuilt by L21), followed by the sign-off of ``signoff/enc_lane_sum_enable.toml`` with
+``--record``, its release run, and the ECO's own checks. The ECO stage took 1,898 s, the
+timing stage 34 s, the final stage 107 s and the views 348 s. Run E1 was the same from
+the inputs of commit ``e891bf5``, with every signal wire routed again (ECO stage
+3,498 s).
 
-Before the timing stage, sign-off of the routed database missed setup at SS by 9.8 ps
-(``u_loop_delay.read_index[3]`` to ``spine_dsym[50]``, two endpoints), through OR3,
-AND3, OA21 and repeaters of LVT and RVT. The timing stage swapped 67 cells for their
-SLVT twins in one round. Its first form wrote the database after extraction, which
-drops the router's patches, and sign-off's routing check found 10,219 M2
-minimum-area markers on it (that sign-off run was stopped there). The swaps are now
-chosen in one session and made in another on a fresh copy of the routed database.
-
-Sign-off of E1 (``build/signoff/enc_lane_sum_enable_full``, 32 min on 8 threads)::
+Sign-off of E2 (``build/signoff/enc_lane_sum_enable_full``, 8 threads, beside the
+release run)::
 
     PASS  slack        36 of 36 items passed
     PASS  frozen       7 of 7 items passed
@@ -149,13 +181,14 @@ Sign-off of E1 (``build/signoff/enc_lane_sum_enable_full``, 32 min on 8 threads)
     PASS  equiv        6 of 6 items passed
     PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed
-    FAIL  goals        6 of 7 items passed
-            fail nets_rerouted: 11747 (at most 688)
-    SIGNOFF FAIL enc_lane_sum_enable (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+    OPEN  goals        6 of 7 items passed
+            fail nets_rerouted: 696 (at most 688) [open: ...]
+    SIGNOFF OPEN enc_lane_sum_enable (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
 The frozen check reads 0 changes on ports, pins, pin order, outline, placement and
 clock tree, the 34 changes of the new flops, their clock gate and buffer being those
-that ``except`` lists.
+that ``except`` lists. The pending row's text in the goals line is still E1's, since
+the list was rewritten after the run read it.
 
 .. list-table::
    :header-rows: 1
@@ -163,65 +196,83 @@ that ``except`` lists.
    * - figure
      - goal
      - E1
+     - E2
    * - cells added
      - at most 334
      - 122
+     - 122
    * - cells removed
+     - 0
      - 0
      - 0
    * - cells resized
      - at most 100
      - 67 (threshold swaps)
+     - 11 (threshold swaps)
    * - cells moved
+     - 0
      - 0
      - 0
    * - nets routed again
      - at most 688
      - 11,747 (miss)
+     - 696 (miss)
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - L20 (release 1.0)
-     - E1 (release 1.1)
+     - E1
+     - E2 (release 1.1)
    * - setup slack at SS, sign-off
      - +12.9 ps
      - +8.9 ps
+     - +12.1 ps
    * - hold slack at FF, sign-off
      - +4.4 ps
      - +1.5 ps
+     - +0.4 ps
    * - flat timing, setup SS / hold FF
      - +12.9 / +4.4 ps
-     - +8.9 / -0.0 ps (one endpoint, miss)
+     - +8.9 / -0.0 ps (miss)
+     - +12.1 / +0.4 ps
    * - clock insertion at SS, every ``clk_core`` flop
      - 511.0 to 592.1 ps
      - 515.3 to 599.6 ps (miss, limit 595)
+     - 511.3 to 592.6 ps
    * - clock spread at SS
      - 81.0 ps
      - 84.3 ps
+     - 81.3 ps
    * - IR drop at full load, VDD / VSS
      - 1.32% / 1.40% (L21-IR)
+     - 1.32% / 1.40%
      - 1.32% / 1.40%
    * - power at full load, sign-off
      - 264.9 mW (L21-IR)
      - 264.9 mW
+     - 264.9 mW
    * - wire length
      - 235,525 um
      - 238,631 um
+     - 238,236 um
    * - scan chains 6 and 8
      - 3,711 and 134
      - 3,727 and 150
+     - 3,727 and 150
 
-The clock tree keeps its cells and wires, but the rerouted signal wires beside it add
-coupling: ``clk_trunk_2_net`` reads 20.0 fF at SS against 14.8 fF in L20, and
-``clk_trunk_4_net`` 55.5 against 53.5 fF. The arrivals moved later, the tiles'
-earliest registers by 17 ps and the top's latest (``u_output_stage.g_delay[5].stored_valid``,
-``rtile[4]``, ``rtop``) by 7.5 ps, which takes the insertion 4.6 ps over its limit
-and the flat hold from ``spine_err_sign[0]`` into tile 15 to -0.0 ps. Sign-off, which
-times the top on the tile's views, reads +1.5 ps of hold there.
+E2 keeps release 1.0's wires beside the clock tree, so the clock arrivals are
+release 1.0's but for the new flops' leaves: the latest ``clk_core`` insertion is
+592.6 ps against L20's 592.1 ps. In E1, the rerouted signal wires beside the kept
+clock wires had added coupling (``clk_trunk_2_net`` 20.0 fF at SS against 14.8 fF) and
+moved the tiles' earliest registers 17 ps and the top's latest 7.5 ps later. The
+worst hold at FF in E2 is +0.4 ps, from ``u_apb_regs.tile_enable[0]`` to
+``u_apb_regs.ready_seen`` (``pclk``), in both sign-off and flat timing; L20's worst
+was +4.4 ps.
 
-The own checks of E1, from ``make sum-enable-checks`` and the power target:
+The own checks of E2, from the targets of ``make sum-enable-checks`` and the power
+target:
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +284,12 @@ The own checks of E1, from ``make sum-enable-checks`` and the power target:
    * - four-state reset run
      - pass (patched RTL)
    * - gated flops, SLVT share
-     - 96.7%, 0.4%
+     - 96.7%, 0.3% (E1 0.4%: 67 swaps)
    * - flat timing
-     - SS pass (setup +8.9, hold +27.6 ps), FF hold -0.0 ps on one endpoint (miss)
+     - SS pass (setup +12.1, hold +27.9 ps), FF hold +0.4 ps
    * - clock insertion and spread
-     - SS 599.6 ps (miss), spread 84.3 ps; TT and FF have no limit
+     - SS 511.3 to 592.6 ps, spread 81.3 ps; TT 397.3 to 472.2 ps, FF 328.3 to
+       409.7 ps (no limit)
    * - power, idle and partial against full load
      - 4.0% and 16.2%, no toggle on the disabled tiles' multiplier inputs
    * - Liberty views against the top
@@ -245,19 +297,25 @@ The own checks of E1, from ``make sum-enable-checks`` and the power target:
    * - floorplan rules
      - all pass
 
-The power runs of the lane are E1's own. The 48 tile runs in place are L21's, linked
+The power runs of the lane are E2's own. The 48 tile runs in place are L21's, linked
 into the ECO's folder: the tile's database is the same, and the three workloads never
 write SUM_ENABLE, so the patched lane drives the tiles as release 1.0 does. That
 reasoning was not checked by a tile run in place on the patched bench.
 
+The views' LEF is byte for byte release 1.0's, and ``make handoff`` on E2's build gave
+HANDOFF PASS with 22 files.
+
 What is open
 ------------
 
-* The goal on nets routed again. Routing only the ECO's nets needs a router that keeps
-  the other nets' wires and checks every rule against them. A next attempt would route
-  the held nets' wires back as regular wires with guides drawn from their own shapes.
-* The clock insertion at SS (599.6 ps) and the flat hold at FF (-0.0 ps), both from the
-  coupling of the rerouted wires. A next run would route the clock trunks on M4 and M5
-  (about 7 ps, release 1.0's record), or delay the tiles' clock less.
-* The release run of ``signoff/enc_lane_sum_enable.toml`` was not made, and
-  ``make signoff`` was not run from an empty ``build/`` with the ECO in it.
+* The goal on nets routed again: 696 against at most 688 (E2). The repair rounds of the
+  detailed router route again the release 1.0 nets beside the markers that the three
+  incremental rounds leave between new and kept wires. A next run would place the new
+  cells on sites with less M1 and M2 wiring above them, or lift the new nets' long runs
+  along the middle channel to M4 and above; neither was tried.
+* The release run of ``signoff/enc_lane_sum_enable.toml`` on E2 fails on that open goal
+  (a release run fails any open item); every other check of it passed.
+* ``make signoff`` was not run from an empty ``build/`` with the ECO in it; E2 was built
+  in L21's build folder, with release 1.0's stages up to date by their content hashes.
+* The hold margin at FF is +0.4 ps in E2 (L20 +4.4 ps), on a ``pclk`` path of the APB
+  registers.

@@ -25,7 +25,7 @@ missed by one grid cell (written down in the record).
 
 `make handoff-1.0` collects the views of T11 and L20 (HANDOFF PASS, 22 files, as
 `make handoff` on L21), and `doc/integration.rst` lists them with their runs. `make
-handoff` now collects release 1.1, the tile and E1's top (HANDOFF PASS, 22 files).
+handoff` now collects release 1.1, the tile and E2's top (HANDOFF PASS, 22 files).
 
 Figures come from runs T11 and L20, built on this machine, and were made again by run
 L21: one uninterrupted `make signoff` from an empty `build/` on a clean clone of commit
@@ -50,19 +50,18 @@ changes are patches in `eco/` that make applies to a copy of the tree, and
 `flow/enc_lane_sum_enable/` adds the cells to a copy of L20's database, with every
 release 1.0 cell locked, and routes it. The tile is T11 as released.
 
-**Release 1.1 is not made yet.** Its ECO run E1 (record
-`runs/enc_lane/eco_sum_enable.rst`), built from the inputs of commit `e891bf5`, added
-122 cells and moved none of release 1.0's. Its sign-off passes 29 checks, setup
-(+8.9 ps at SS), hold (+1.5 ps at FF), the frozen check, equivalence with the patched
-synthesis, DRC, LVS, IR (1.32% / 1.40%) and the patched bench among them. Three
-targets miss on E1: the clock insertion at SS is 599.6 ps against 595 (L20 592.1 ps), the flat hold at FF reads -0.0 ps on one
-endpoint (L20 +4.4 ps), and sign-off's goal on nets routed again (at most 688) is
-missed, because routing only the ECO's nets failed in every form tried and the ECO
-routes every signal wire but the clock tree's again, as release 1.0's own ECO stage
-does. The new wires beside the kept clock wires add coupling (`clk_trunk_2_net` 14.8
-to 20.0 fF at SS), which moved the clock arrivals later, the tiles' earliest by 17 ps
-and the top's latest by 7.5 ps. These three stand in
-`signoff/pending`. The release run of the ECO's configuration was not made.
+**Release 1.1 is not made yet.** Its ECO run E2 (record
+`runs/enc_lane/eco_sum_enable.rst`), built from the inputs of commit `077d87f`, added
+122 cells, moved none of release 1.0's and routed only the ECO's 220 nets, keeping
+every other wire of release 1.0. Its sign-off passes 29 checks, setup (+12.1 ps at SS),
+hold (+0.4 ps at FF), the frozen check, equivalence with the patched synthesis, DRC,
+LVS, IR (1.32% / 1.40%) and the patched bench among them, and every own check passes,
+the clock insertion at SS (592.6 ps against 595) and flat timing included. One target
+is open: sign-off's goal on nets routed again reads 696 against at most 688, because
+the detailed router's repair rounds route again release 1.0 nets beside the markers
+between new and kept wires. It stands in `signoff/pending`, so E2's sign-off reads
+SIGNOFF OPEN and its release run fails on that item. The earlier run E1 routed every
+signal wire again (11,747 nets), which also took the clock insertion to 599.6 ps.
 
 **RTL freeze** is declared at commit `952c7ac`. Changes since, each with its reason from
 a report: the spine in four copies (flat timing of L7, design review row DR-17) and the
@@ -78,7 +77,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 
 ## Targets
 
-| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E1) |
+| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E2) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 (patched bench) |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -88,17 +87,17 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11, L21 | T11 as released |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | T11, L21 | T11 as released |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | T11-IR | T11 as released |
-| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | 29 checks pass; the goal on nets routed again fails (pending) |
-| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +8.9 ps SS / +1.5 ps FF |
-| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +8.9 ps SS, hold -0.0 ps FF on one endpoint (miss, pending) |
+| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | 29 checks pass; the goal on nets routed again is open, 696 against 688 (pending); release run fails on it |
+| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +12.1 ps SS / +0.4 ps FF |
+| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +12.1 ps SS, hold +0.4 ps FF |
 | top die area | at most 138,609 um2 | 138,608.1 um2 | L20, L21 | 138,608.1 um2 (outline frozen) |
 | top IR drop at the bumps, full load | at most 2.5% | VDD 1.32%, VSS 1.40% (tiles at 16.04 mW each) | L21-IR | VDD 1.32%, VSS 1.40% |
-| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20, L21 | 515.3 to 599.6 ps (miss, pending) |
-| clock skew across both levels | at most 100 ps | 81.0 ps | L20, L21 | 84.3 ps |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20, L21 | 511.3 to 592.6 ps |
+| clock skew across both levels | at most 100 ps | 81.0 ps | L20, L21 | 81.3 ps |
 | slew | 320 ps, clock pins 60 ps at TT | pass at every corner (worst data pin 305 ps at SS; clock pins 49.9 ps at TT) | L20, L21 | pass at every corner (sign-off electrical) |
 | channels between tiles | at most 12 um | 10.152 um | L20, L21 | 10.152 um |
 | flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L20, L21 | 96.7% |
-| SLVT share of cells | at most 28% | 0.3% (final netlists) | L20, L21 | 0.4% |
+| SLVT share of cells | at most 28% | 0.3% (final netlists) | L20, L21 | 0.3% |
 | idle / partial-load power | at most 16% / 30% of full load | 4.0% / 16.2% (10.6 / 42.5 of 262.8 mW) | L20, L21, T11 in place | 4.0% / 16.2% |
 | no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L20, L21, T11 in place | 0 on 8 x 416 inputs (tile runs in place of L21) |
 | scan shift through every chain | all chains | tile 8 of 8; top 9 of 9 (29,873 cells, 7,488 shifts) | T11, L20, L21 | top 9 of 9 (29,905 cells, 7,488 shifts) |

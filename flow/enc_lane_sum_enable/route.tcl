@@ -35,28 +35,23 @@ foreach pin $no_access_pins {
   }
 }
 
-# The global router writes guides for every net. The nets that keep their wires get
-# their release 1.0 guides back, so that any the detailed router tears up near a
-# marker stays in the gcells that its wires used.
-set guides {}
+# The global router routes only the nets without wires (213 of them) and leaves the
+# guides of the others as release 1.0 wrote them. It counts no kept wire as a used
+# track; giving it no capacity on M2 to M4, so that the ECO's nets would run on M5 to
+# M7, left more release 1.0 nets routed again, not fewer (run record, trials).
 set routed 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] eq "NULL"} {
     incr routed
-    continue
+  } else {
+    incr kept
   }
-  set list {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set guides [$net getName] $list
 }
-utl::info FLW 804 "$routed nets are routed ($count of them for pins without access), [dict size $guides] keep their wires"
+utl::info FLW 804 "$routed nets are routed ($count of them for pins without access), $kept keep their wires"
 
 # The channels between tile columns have no rows, and M3 there is too resistive for the
 # 125 um runs (release 1.0's ECO, run L19), so the global router gets no M3 in them.
@@ -81,19 +76,6 @@ foreach row [dict keys $rows] {
   }
 }
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
-
-dict for {name list} $guides {
-  set net [$block findNet $name]
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $list {
-    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -76,8 +76,10 @@ cell (90 nets), and ``flow/enc_lane_sum_enable/route.tcl`` then:
 * takes the wires of the one unchanged net whose pin the detailed router could not
   join to its kept wire (``net3007`` on ``u_loop_delay.g_entry[28].stored[12]/D``,
   ``DRT-1231`` in the trials below), listed by name in the script;
-* runs the global router for every net, with M3 taken from it in the channels between
-  tile columns, and gives every net that keeps its wires its release 1.0 guides back;
+* runs the global router, with M3 taken from it in the channels between tile columns.
+  It routes only the nets without wires (213 of the 220) and leaves the others' guides
+  as release 1.0 wrote them. (E2's script also wrote the kept nets' guides back as it
+  had read them, which changed nothing and was later taken out; below);
 * runs the detailed router. Nets that come routed are held as they are in its first
   three rounds (its incremental mode); the later repair rounds may route again the
   nets beside a marker.
@@ -143,7 +145,8 @@ Earlier forms, in order:
      - 0 violations after 9 rounds in 58 min; sign-off counts 11,747 nets routed again,
        and the new wires beside the kept clock wires moved the clock arrivals later
        (below)
-   * - on E1's ECO database: the kept nets given their release 1.0 guides back
+   * - on E1's ECO database: the kept nets given their release 1.0 guides back (which
+       they still had: the global router routes only nets without wires)
      - 219 nets, 13,678 kept
      - the same DRT-1231 on the same pin, at 60% with 976 violations
    * - as above, with the fillers removed before routing
@@ -152,6 +155,15 @@ Earlier forms, in order:
    * - as above, with ``net3007``'s wires taken too (the form of E2)
      - 220 nets, 13,677 kept
      - 0 violations after 7 rounds in 30 min
+   * - after E2, on its ECO database: the global router given no capacity on M2 to M4,
+       so that the ECO's nets run on M5 to M7 (it routes only the 213 nets without
+       wires and counts no kept wire as used, so it had put 1.7 mm of them on M2 and
+       M3)
+     - 220 nets, 13,677 kept
+     - 0 violations after 7 rounds (1,160, 501, 484, 38, 2, 2, 0); the diagnostic
+       counts 734 nets with new wires against E2's 716 (231 of them further than 5 um
+       from a new cell, against 207). The markers lie at the pins, old and new, not
+       along the runs, so the change was not taken.
 
 After routing, the timing stage (``flow/enc_lane_sum_enable/timing.tcl``) swaps LVT and
 RVT cells on the ``clk_core`` paths within 8 ps of their setup limit at SS for their
@@ -310,9 +322,10 @@ What is open
 
 * The goal on nets routed again: 696 against at most 688 (E2). The repair rounds of the
   detailed router route again the release 1.0 nets beside the markers that the three
-  incremental rounds leave between new and kept wires. A next run would place the new
-  cells on sites with less M1 and M2 wiring above them, or lift the new nets' long runs
-  along the middle channel to M4 and above; neither was tried.
+  incremental rounds leave between new and kept wires, at the pins of new cells and of
+  the release 1.0 cells that the ECO's nets join. Lifting the new nets' runs to M5 to
+  M7 gave 734 nets in the diagnostic's count against E2's 716 (trial above). A next run
+  would place the new cells on sites with less M1 and M2 wiring above them; not tried.
 * The release run of ``signoff/enc_lane_sum_enable.toml`` on E2 fails on that open goal
   (a release run fails any open item); every other check of it passed.
 * ``make signoff`` was not run from an empty ``build/`` with the ECO in it; E2 was built

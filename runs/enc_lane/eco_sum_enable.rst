@@ -78,8 +78,8 @@ cell (90 nets), and ``flow/enc_lane_sum_enable/route.tcl`` then:
   ``DRT-1231`` in the trials below), listed by name in the script;
 * runs the global router, with M3 taken from it in the channels between tile columns.
   It routes only the nets without wires (213 of the 220) and leaves the others' guides
-  as release 1.0 wrote them. (E2's script also wrote the kept nets' guides back as it
-  had read them, which changed nothing and was later taken out; below);
+  as release 1.0 wrote them. E2's script also wrote the kept nets' guides back as it
+  had read them, which changed nothing; that step has since been taken out;
 * runs the detailed router. Nets that come routed are held as they are in its first
   three rounds (its incremental mode); the later repair rounds may route again the
   nets beside a marker.
@@ -317,6 +317,12 @@ reasoning was not checked by a tile run in place on the patched bench.
 The views' LEF is byte for byte release 1.0's, and ``make handoff`` on E2's build gave
 HANDOFF PASS with 22 files.
 
+After E2, the write-back of the kept nets' guides was taken out of ``route.tcl``, and
+``make sum-enable-views`` built the ECO again from the inputs of commit ``7bb18f7``
+(ECO stage 1,922 s). Its final database has the same cells and, net by net, the same
+wires as E2's (``scripts/net_changes.py`` on the two DEFs: 0 nets differ; only the order
+of segments within some nets differs), so E2's sign-off and own checks stand for it.
+
 What is open
 ------------
 
@@ -326,8 +332,11 @@ What is open
   the release 1.0 cells that the ECO's nets join. Lifting the new nets' runs to M5 to
   M7 gave 734 nets in the diagnostic's count against E2's 716 (trial above). A next run
   would place the new cells on sites with less M1 and M2 wiring above them; not tried.
-* The release run of ``signoff/enc_lane_sum_enable.toml`` on E2 fails on that open goal
-  (a release run fails any open item); every other check of it passed.
+* The release run of ``signoff/enc_lane_sum_enable.toml`` on E2
+  (``signoff run --release``, 5 threads beside the record run, 52 min) ends
+  ``SIGNOFF FAIL enc_lane_sum_enable (not signed off): 30 passed; failed: goals``: a
+  release run fails an open item. Its other 30 checks passed, the comparison with the
+  recorded figures among them.
 * ``make signoff`` was not run from an empty ``build/`` with the ECO in it; E2 was built
   in L21's build folder, with release 1.0's stages up to date by their content hashes.
 * The hold margin at FF is +0.4 ps in E2 (L20 +4.4 ps), on a ``pclk`` path of the APB

@@ -51,7 +51,8 @@ changes are patches in `eco/` that make applies to a copy of the tree, and
 release 1.0 cell locked, and routes it. The tile is T11 as released.
 
 **Release 1.1 is not made yet.** Its ECO run E2 (record
-`runs/enc_lane/eco_sum_enable.rst`), built from the inputs of commit `077d87f`, added
+`runs/enc_lane/eco_sum_enable.rst`), built from the inputs of commit `077d87f` and
+again, with the same cells and wires, from those of `7bb18f7`, added
 122 cells, moved none of release 1.0's and routed only the ECO's 220 nets, keeping
 every other wire of release 1.0. Its sign-off passes 29 checks, setup (+12.1 ps at SS),
 hold (+0.4 ps at FF), the frozen check, equivalence with the patched synthesis, DRC,

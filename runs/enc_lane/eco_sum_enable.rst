@@ -330,8 +330,11 @@ What is open
   detailed router route again the release 1.0 nets beside the markers that the three
   incremental rounds leave between new and kept wires, at the pins of new cells and of
   the release 1.0 cells that the ECO's nets join. Lifting the new nets' runs to M5 to
-  M7 gave 734 nets in the diagnostic's count against E2's 716 (trial above). A next run
-  would place the new cells on sites with less M1 and M2 wiring above them; not tried.
+  M7 gave 734 nets in the diagnostic's count against E2's 716 (trial above). Routing
+  again every release 1.0 net whose M1 or M2 wiring lies over a new cell would not help
+  either: there are 331 such nets in release 1.0's DEF, and 192 of them kept their wires
+  in E2. A next run would place the new cells on sites with less M1 and M2 wiring above
+  them; not tried.
 * The release run of ``signoff/enc_lane_sum_enable.toml`` on E2
   (``signoff run --release``, 5 threads beside the record run, 52 min) ends
   ``SIGNOFF FAIL enc_lane_sum_enable (not signed off): 30 passed; failed: goals``: a

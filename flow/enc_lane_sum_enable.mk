@@ -59,7 +59,7 @@ sum-enable-synth: sum-enable-tree tile-views
 	$(MAKE) --no-print-directory -C $(SUM_TREE) lane-synth LANE_BUILD=$(SUM_BUILD) LANE_TILE_TARGET= LANE_THREADS=$(SUM_THREADS)
 
 # ECO on a copy of release 1.0's final top database
-SUM_ECO_INPUTS = $(addprefix $(SUM_FLOW)/,eco.tcl route.tcl) \
+SUM_ECO_INPUTS = $(addprefix $(SUM_FLOW)/,eco.tcl route.tcl wires.tcl) \
 	$(SUM_ROOT)/flow/enc_lane/backend.mk $(SUM_ROOT)/flow/enc_lane/config.mk \
 	$(SUM_ROOT)/flow/enc_lane/route_layers.tcl $(LANE_STAMPS)/final
 SUM_ECO_COMMAND = mkdir -p $(SUM_RESULTS) && \

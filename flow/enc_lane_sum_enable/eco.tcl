@@ -452,6 +452,21 @@ dict for {name net} $nets {
 }
 utl::info FLW 803 "[dict size $nets] nets on new cells lose their wires"
 
+# So does every net with M1 or M2 wiring over a new cell: its wires short the new cell's
+# pins or cover their access, and the routing stage reroutes no net that keeps its wires
+# (route.tcl).
+source [file join [file dirname [info script]] wires.tcl]
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set over [nets_over_boxes $block {M1 M2} $boxes]
+foreach net $over {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 816 "[llength $over] nets with M1 or M2 wiring over new cells lose their wires"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

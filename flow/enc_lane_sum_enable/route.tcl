@@ -4,9 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Only the nets that the ECO touched are routed. The ECO stage took the wires of every
-# net on a new cell; every other net keeps its release 1.0 wires, and the detailed
-# router treats those as fixed in its first three rounds (its incremental mode for nets
-# that come routed) and then reroutes only what lies beside its markers. The fillers that
+# net on a new cell and of every net with M1 or M2 wiring over one; every other net keeps
+# its release 1.0 wires, and the detailed router never reroutes them (below). The fillers that
 # the ECO stage placed go before routing and come back after it, as in release 1.0's own
 # ECO stage, so that the router meets the rows as release 1.0's router did.
 remove_fillers
@@ -77,7 +76,23 @@ foreach row [dict keys $rows] {
 }
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
+# The detailed router routes a design in its incremental mode in every round when one of
+# its nets has FIXED wiring, and in that mode it reroutes no net that came routed: it
+# routes only the nets without wires and moves only those to clear its markers. Without
+# a fixed net it does so in its first three rounds alone, and its later rounds routed
+# again release 1.0 nets beside its markers (run E2: 696 nets in all). One release 1.0
+# net, the scan net _00003_ at x 33 to 43 um, 51 um from the nearest new cell, is
+# therefore written as FIXED for the router and as ROUTED again after it, the same wire.
+source [file join [file dirname [info script]] wires.tcl]
+set fixed_net [$block findNet _00003_]
+if {$fixed_net eq "NULL" || [$fixed_net getWire] eq "NULL"} {
+  utl::error FLW 817 "the net to hold fixed, _00003_, has no wire"
+}
+recode_wire $fixed_net FIXED
+utl::info FLW 817 "[$fixed_net getName] is FIXED while the detailed router runs"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+recode_wire $fixed_net ROUTED
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,109 @@
+# Wire procedures of the ECO's routing stage (flow/enc_lane_sum_enable/route.tcl).
+
+# Writes a net's wire again with every path of the given type (ROUTED or FIXED), its
+# points, vias and pin connections unchanged. A wire with patch rectangles stops the
+# stage: the decoder does not give their corners.
+proc recode_wire {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 815 "[$net getName] has no wire to write as $type"
+  }
+  set dec [odb::new_dbWireDecoder]
+  $dec begin $wire
+  set ops {}
+  while {1} {
+    set op [$dec next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH { lappend ops [list PATH [$dec getLayer]] } \
+      $::odb::dbWireDecoder_JUNCTION { lappend ops [list JUNCTION [$dec getJunctionValue]] } \
+      $::odb::dbWireDecoder_SHORT { lappend ops [list SHORT [$dec getJunctionValue] [$dec getLayer]] } \
+      $::odb::dbWireDecoder_VWIRE { lappend ops [list VWIRE [$dec getJunctionValue] [$dec getLayer]] } \
+      $::odb::dbWireDecoder_POINT { lappend ops [list POINT [$dec getJunctionId] [$dec getPoint]] } \
+      $::odb::dbWireDecoder_POINT_EXT { lappend ops [list POINT [$dec getJunctionId] [$dec getPoint_ext]] } \
+      $::odb::dbWireDecoder_VIA { lappend ops [list VIA [$dec getJunctionId] [$dec getVia]] } \
+      $::odb::dbWireDecoder_TECH_VIA { lappend ops [list TECH_VIA [$dec getJunctionId] [$dec getTechVia]] } \
+      $::odb::dbWireDecoder_ITERM { lappend ops [list ITERM [$dec getITerm]] } \
+      $::odb::dbWireDecoder_BTERM { lappend ops [list BTERM [$dec getBTerm]] } \
+      default {
+        odb::delete_dbWireDecoder $dec
+        utl::error FLW 815 "[$net getName]: wire operation $op is not handled"
+      }
+  }
+  odb::delete_dbWireDecoder $dec
+  set enc [odb::new_dbWireEncoder]
+  $enc begin $wire
+  set ids [dict create]
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      PATH { $enc newPath [lindex $op 1] $type }
+      JUNCTION { $enc newPath [dict get $ids [lindex $op 1]] $type }
+      SHORT { $enc newPathShort [dict get $ids [lindex $op 1]] [lindex $op 2] $type }
+      VWIRE { $enc newPathVirtualWire [dict get $ids [lindex $op 1]] [lindex $op 2] $type }
+      POINT { dict set ids [lindex $op 1] [$enc addPoint {*}[lindex $op 2]] }
+      VIA { dict set ids [lindex $op 1] [$enc addVia [lindex $op 2]] }
+      TECH_VIA { dict set ids [lindex $op 1] [$enc addTechVia [lindex $op 2]] }
+      ITERM { $enc addITerm [lindex $op 1] }
+      BTERM { $enc addBTerm [lindex $op 1] }
+    }
+  }
+  $enc end
+  odb::delete_dbWireEncoder $enc
+}
+
+# Nets whose wire has a point or a segment on one of the given layers inside one of the
+# boxes ({xmin ymin xmax ymax} in database units).
+proc nets_over_boxes {block layers boxes} {
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set prev {}
+    set hit 0
+    while {!$hit} {
+      set op [$dec next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set layer [[$dec getLayer] getName]
+        lassign [$dec getPoint] x y
+        if {$layer in $layers} {
+          set x1 $x; set y1 $y; set x2 $x; set y2 $y
+          if {[llength $prev] == 3 && [lindex $prev 2] eq $layer} {
+            set x1 [expr {min($x, [lindex $prev 0])}]
+            set x2 [expr {max($x, [lindex $prev 0])}]
+            set y1 [expr {min($y, [lindex $prev 1])}]
+            set y2 [expr {max($y, [lindex $prev 1])}]
+          }
+          foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+              set hit 1
+              break
+            }
+          }
+        }
+        set prev [list $x $y $layer]
+      } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+        if {[llength $prev] == 3} {
+          lset prev 2 [[$dec getLayer] getName]
+        }
+      } elseif {$op != $::odb::dbWireDecoder_ITERM && $op != $::odb::dbWireDecoder_BTERM \
+                  && $op != $::odb::dbWireDecoder_RECT && $op != $::odb::dbWireDecoder_RULE} {
+        set prev {}
+      }
+    }
+    odb::delete_dbWireDecoder $dec
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}

@@ -85,7 +85,10 @@ SIGNOFF_FLAGS ?=
 
 # The 48 tile power runs in place need only the routed tile and the lane's RTL bench,
 # so they run beside the top's build (two at a time) and the own checks then reuse them.
+# The top's sign-off runs beside the ECO's build, which reads only release 1.0's final
+# database, with four jobs beside the ECO's routing threads.
 EARLY_POWER_JOBS ?= 2
+LANE_SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) tile-views
@@ -94,8 +97,11 @@ signoff:
 	$(MAKE) power-workloads-tiles POWER_JOBS=$(EARLY_POWER_JOBS) > build/signoff/power_tiles_early.log 2>&1 & early=$$!; \
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_tile_record || status=1; \
 	$(MAKE) lane-views || { wait $$early; exit 1; }; \
-	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full || status=1; \
-	$(MAKE) sum-enable-views || { wait $$early; exit 1; }; \
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full \
+		> build/signoff/enc_lane_signoff.log 2>&1 & lane=$$!; \
+	$(MAKE) sum-enable-views || { wait $$early; wait $$lane; exit 1; }; \
+	wait $$lane || status=1; \
+	tail -n 3 build/signoff/enc_lane_signoff.log; \
 	$(MAKE) sum-enable-signoff > build/signoff/sum_enable_signoff.log 2>&1 & eco=$$!; \
 	wait $$early || { echo "tile power runs in place failed, log in build/signoff/power_tiles_early.log"; status=1; }; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) \

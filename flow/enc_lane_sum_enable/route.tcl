@@ -76,23 +76,26 @@ foreach row [dict keys $rows] {
 }
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
-# The detailed router routes a design in its incremental mode in every round when one of
-# its nets has FIXED wiring, and in that mode it reroutes no net that came routed: it
-# routes only the nets without wires and moves only those to clear its markers. Without
-# a fixed net it does so in its first three rounds alone, and its later rounds routed
-# again release 1.0 nets beside its markers (run E2: 696 nets in all). One release 1.0
-# net, the scan net _00003_ at x 33 to 43 um, 51 um from the nearest new cell, is
-# therefore written as FIXED for the router and as ROUTED again after it, the same wire.
+# The detailed router never rips up a net whose wiring is FIXED. Every net that keeps
+# its release 1.0 wires is therefore written as FIXED for the router and as ROUTED again
+# after it, the same wire (wires.tcl), so the router routes only the nets without wires
+# and clears its markers by moving those alone. Without this its repair rounds routed
+# again release 1.0 nets beside the markers: 696 nets in run E2, and in run E3, which held
+# one net FIXED and so made only its rip-up of all nets incremental, 910 by the diagnostic.
 source [file join [file dirname [info script]] wires.tcl]
-set fixed_net [$block findNet _00003_]
-if {$fixed_net eq "NULL" || [$fixed_net getWire] eq "NULL"} {
-  utl::error FLW 817 "the net to hold fixed, _00003_, has no wire"
+set fixed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    recode_wire $net FIXED
+    lappend fixed $net
+  }
 }
-recode_wire $fixed_net FIXED
-utl::info FLW 817 "[$fixed_net getName] is FIXED while the detailed router runs"
+utl::info FLW 817 "[llength $fixed] nets with release 1.0 wires are FIXED while the detailed router runs"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-recode_wire $fixed_net ROUTED
+foreach net $fixed {
+  recode_wire $net ROUTED
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,13 +1,27 @@
 # Wire procedures of the ECO's routing stage (flow/enc_lane_sum_enable/route.tcl).
 
 # Writes a net's wire again with every path of the given type (ROUTED or FIXED), its
-# points, vias and pin connections unchanged. A wire with patch rectangles stops the
-# stage: the decoder does not give their corners.
+# points, vias, patch rectangles and pin connections unchanged. The decoder gives no
+# rectangle's corners in Tcl, so they are read from the wire's own data, where each
+# rectangle is operation 14 followed by its three other offsets, in the decoder's order.
 proc recode_wire {net type} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     utl::error FLW 815 "[$net getName] has no wire to write as $type"
   }
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      if {$i + 3 >= $length} {
+        utl::error FLW 815 "[$net getName]: patch rectangle at the end of the wire's data"
+      }
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set rect 0
+  set rules [dict create]
   set dec [odb::new_dbWireDecoder]
   $dec begin $wire
   set ops {}
@@ -25,6 +39,23 @@ proc recode_wire {net type} {
       $::odb::dbWireDecoder_POINT_EXT { lappend ops [list POINT [$dec getJunctionId] [$dec getPoint_ext]] } \
       $::odb::dbWireDecoder_VIA { lappend ops [list VIA [$dec getJunctionId] [$dec getVia]] } \
       $::odb::dbWireDecoder_TECH_VIA { lappend ops [list TECH_VIA [$dec getJunctionId] [$dec getTechVia]] } \
+      $::odb::dbWireDecoder_RECT {
+        if {$rect >= [llength $rects]} {
+          odb::delete_dbWireDecoder $dec
+          utl::error FLW 815 "[$net getName]: more patch rectangles than the wire's data holds"
+        }
+        lappend ops [list RECT [lindex $rects $rect]]
+        incr rect
+      } \
+      $::odb::dbWireDecoder_RULE {
+        # the non-default rule of the path just begun
+        set last [lindex $ops end]
+        if {[lindex $last 0] ni {PATH JUNCTION SHORT VWIRE} || [dict exists $rules [expr {[llength $ops] - 1}]]} {
+          odb::delete_dbWireDecoder $dec
+          utl::error FLW 815 "[$net getName]: a rule that follows no new path"
+        }
+        dict set rules [expr {[llength $ops] - 1}] [$dec getRule]
+      } \
       $::odb::dbWireDecoder_ITERM { lappend ops [list ITERM [$dec getITerm]] } \
       $::odb::dbWireDecoder_BTERM { lappend ops [list BTERM [$dec getBTerm]] } \
       default {
@@ -33,18 +64,28 @@ proc recode_wire {net type} {
       }
   }
   odb::delete_dbWireDecoder $dec
+  if {$rect != [llength $rects]} {
+    utl::error FLW 815 "[$net getName]: the decoder gave $rect of [llength $rects] patch rectangles"
+  }
   set enc [odb::new_dbWireEncoder]
   $enc begin $wire
   set ids [dict create]
+  set index 0
   foreach op $ops {
+    set rule {}
+    if {[dict exists $rules $index]} {
+      set rule [list [dict get $rules $index]]
+    }
+    incr index
     switch -- [lindex $op 0] {
-      PATH { $enc newPath [lindex $op 1] $type }
-      JUNCTION { $enc newPath [dict get $ids [lindex $op 1]] $type }
-      SHORT { $enc newPathShort [dict get $ids [lindex $op 1]] [lindex $op 2] $type }
-      VWIRE { $enc newPathVirtualWire [dict get $ids [lindex $op 1]] [lindex $op 2] $type }
+      PATH { $enc newPath [lindex $op 1] $type {*}$rule }
+      JUNCTION { $enc newPath [dict get $ids [lindex $op 1]] $type {*}$rule }
+      SHORT { $enc newPathShort [dict get $ids [lindex $op 1]] [lindex $op 2] $type {*}$rule }
+      VWIRE { $enc newPathVirtualWire [dict get $ids [lindex $op 1]] [lindex $op 2] $type {*}$rule }
       POINT { dict set ids [lindex $op 1] [$enc addPoint {*}[lindex $op 2]] }
       VIA { dict set ids [lindex $op 1] [$enc addVia [lindex $op 2]] }
       TECH_VIA { dict set ids [lindex $op 1] [$enc addTechVia [lindex $op 2]] }
+      RECT { $enc addRect {*}[lindex $op 1] }
       ITERM { $enc addITerm [lindex $op 1] }
       BTERM { $enc addBTerm [lindex $op 1] }
     }

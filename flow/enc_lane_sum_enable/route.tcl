@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Only the nets that the ECO touched are routed. The ECO stage took the wires of every
-# net on a new cell and of every net with M1 or M2 wiring over one; every other net keeps
+# net on a new cell and of every signal net with M1 or M2 wiring over one; every other net keeps
 # its release 1.0 wires, and the detailed router never reroutes them (below). The fillers that
 # the ECO stage placed go before routing and come back after it, as in release 1.0's own
 # ECO stage, so that the router meets the rows as release 1.0's router did.

@@ -418,6 +418,36 @@ proc splice {registers successor} {
 splice [lmap bit [lsort -integer [array names sum_reg]] {set sum_reg($bit)}] $freeze
 splice [lmap bit [lsort -integer [array names image_reg]] {set image_reg($bit)}] $image_freeze
 
+# hold
+# The ECO's wires beside the pclk tree's delaynet_23_pclk add 3.3 fF to it, so the APB
+# registers after clk_split_124347 take their clock 8 ps later at FF than in release 1.0
+# (run E5). Five scan connections into them, from registers on earlier branches with no
+# cell between, then missed hold at FF by 0.8 to 4.1 ps in sign-off's shift and function
+# modes (runs E4 and E5; release 1.0 kept 4.4 ps on the worst). Each gets an RVT buffer
+# (about 15 ps at FF) beside its register's SI pin; the scan paths have 10 ns in shift.
+set hold_registers {
+  {u_apb_regs.ready_seen$_DFF_P_}
+  {u_apb_regs.u_apply_ack_sync.u_stage1}
+  {u_apb_regs.coef_req$_SDFFE_PP0P_}
+  {u_apb_regs.apply_req$_SDFFE_PP0P_}
+  {u_apb_regs.u_ready_sync.u_stage2}
+}
+set count 0
+foreach name $hold_registers {
+  set register [find_inst $name]
+  set si [$register findITerm SI]
+  set chain [$si getNet]
+  if {$chain eq "NULL"} {
+    fail "$name has no scan input"
+  }
+  set delayed [add_net "eco_sum_hold_${count}_net"]
+  $si disconnect
+  $si connect $delayed
+  add_cell BUFx2_ASAP7_75t_R "eco_sum_hold_$count" [location $register] [dict create A $chain Y $delayed]
+  incr count
+}
+utl::info FLW 818 "$count scan inputs delayed for hold"
+
 # placement
 # Every cell of release 1.0 is locked, so legalization moves only the new ones.
 remove_fillers

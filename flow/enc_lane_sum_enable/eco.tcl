@@ -482,30 +482,22 @@ dict for {name net} $nets {
 }
 utl::info FLW 803 "[dict size $nets] nets on new cells lose their wires"
 
-# So does every signal net with M1 or M2 wiring over a new cell (M2 alone, in this ECO),
-# since it covers the new pins' access and the routing stage reroutes no net that keeps
-# its wires (route.tcl). Clock nets keep theirs: routed again in run E4, the leaf nets over
-# the new TILE_ENABLE, FREEZE and pair registers' neighbours came out faster and five
-# scan-shift paths of the APB registers missed hold at FF by up to 3.8 ps.
+# So does every net with M1 or M2 wiring over a new cell (M2 alone, in this ECO), since
+# it covers the new pins' access and the routing stage reroutes no net that keeps its
+# wires (route.tcl). Clock nets are no exception: kept over new cells in run E5, their
+# wires shorted new cells and new wires in run E6, shorts that the detailed router does
+# not see between two fixed objects.
 source [file join [file dirname [info script]] wires.tcl]
 set boxes {}
 foreach inst $added {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set over {}
-set clocks 0
-foreach net [nets_over_boxes $block {M1 M2} $boxes] {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks
-  } else {
-    lappend over $net
-  }
-}
+set over [nets_over_boxes $block {M1 M2} $boxes]
 foreach net $over {
   odb::dbWire_destroy [$net getWire]
 }
-utl::info FLW 816 "[llength $over] signal nets with M1 or M2 wiring over new cells lose their wires, $clocks clock nets keep theirs"
+utl::info FLW 816 "[llength $over] nets with M1 or M2 wiring over new cells lose their wires"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

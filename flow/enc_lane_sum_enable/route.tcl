@@ -2,9 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_placed.odb 6_0_release.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] wires.tcl]
 
 # Only the nets that the ECO touched are routed. The ECO stage took the wires of every
-# net on a new cell and of every signal net with M1 or M2 wiring over one; every other net keeps
+# net on a new cell and of every net with M1 or M2 wiring over one; every other net keeps
 # its release 1.0 wires, and the detailed router never reroutes them (below). The fillers that
 # the ECO stage placed go before routing and come back after it, as in release 1.0's own
 # ECO stage, so that the router meets the rows as release 1.0's router did.
@@ -74,6 +75,15 @@ foreach row [dict keys $rows] {
       [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] -layer M3 -adjustment 1.0
   }
 }
+# Halos beside the kept clock wires on M4 to M7: an obstruction over each of their
+# segments, one pitch wider than the wire on each side, so that no new wire takes the
+# track next to a clock wire. In run E6 new wires beside the trunk net clk_trunk_4_net
+# made every register after it 2.4 ps later at SS (the latest clk_core insertion 595.0
+# ps against release 1.0's 592.1 ps), and beside delaynet_23_pclk 8 ps later at FF. The
+# obstructions go before global routing and are removed after detailed routing.
+set halos [clock_halos $block {M4 M5 M6 M7}]
+utl::info FLW 819 "[llength $halos] halo obstructions beside kept clock wires"
+
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
 # The detailed router never rips up a net whose wiring is FIXED. Every net that keeps
@@ -82,7 +92,6 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 # and clears its markers by moving those alone. Without this its repair rounds routed
 # again release 1.0 nets beside the markers: 696 nets in run E2, and in run E3, which held
 # one net FIXED and so made only its rip-up of all nets incremental, 910 by the diagnostic.
-source [file join [file dirname [info script]] wires.tcl]
 set fixed {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -95,6 +104,9 @@ utl::info FLW 817 "[llength $fixed] nets with release 1.0 wires are FIXED while 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 foreach net $fixed {
   recode_wire $net ROUTED
+}
+foreach obstruction $halos {
+  odb::dbObstruction_destroy $obstruction
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -148,3 +148,53 @@ proc nets_over_boxes {block layers boxes} {
   }
   return $found
 }
+
+# Obstructions beside every wire segment of the clock nets that keep their wires, on the
+# given layers: each segment's box grown by the layer's pitch and the wire's width on
+# every side, within the die. Returns the obstructions.
+proc clock_halos {block layers} {
+  set made {}
+  set die [$block getDieArea]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set prev {}
+    while {1} {
+      set op [$dec next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set layer [$dec getLayer]
+        lassign [$dec getPoint] x y
+        if {[llength $prev] == 3 && [lindex $prev 2] eq $layer && [$layer getName] in $layers} {
+          set grow [expr {[$layer getPitch] + [$layer getWidth]}]
+          set box [list [expr {max([$die xMin], min($x, [lindex $prev 0]) - $grow)}] \
+            [expr {max([$die yMin], min($y, [lindex $prev 1]) - $grow)}] \
+            [expr {min([$die xMax], max($x, [lindex $prev 0]) + $grow)}] \
+            [expr {min([$die yMax], max($y, [lindex $prev 1]) + $grow)}]]
+          set obstruction [odb::dbObstruction_create $block $layer {*}$box]
+          if {$obstruction eq "NULL"} {
+            odb::delete_dbWireDecoder $dec
+            utl::error FLW 819 "no obstruction beside [$net getName] on [$layer getName]"
+          }
+          lappend made $obstruction
+        }
+        set prev [list $x $y $layer]
+      } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+        if {[llength $prev] == 3} {
+          lset prev 2 [$dec getLayer]
+        }
+      } elseif {$op != $::odb::dbWireDecoder_ITERM && $op != $::odb::dbWireDecoder_BTERM \
+                  && $op != $::odb::dbWireDecoder_RECT && $op != $::odb::dbWireDecoder_RULE} {
+        set prev {}
+      }
+    }
+    odb::delete_dbWireDecoder $dec
+  }
+  return $made
+}

@@ -853,6 +853,7 @@ every net in the start and final DEF that sign-off's frozen check writes
 (``build/signoff/enc_lane_sum_enable_full/frozen/``) and sorts the nets whose wires
 differ into new nets, nets on a new cell, and the rest by their distance from the
 nearest new cell, to show where an ECO's routing spread. It counts every new net with
-wires, so its total (716 on run E2) is above the frozen check's ``nets_rerouted``
-(696), which is the figure that is judged. It stops when a file has no COMPONENTS or
+wires, so its total (716 on run E2) was above the frozen check's ``nets_rerouted``
+(696), which is the figure that is judged; on runs E6 and E7, which hold every kept wire
+fixed, the two agree (519 and 531). It stops when a file has no COMPONENTS or
 NETS section (tried on a file without them).

@@ -400,3 +400,53 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, 122 cells added
      - ``enc_lane/eco_sum_enable.rst``
+   * - E3
+     - ``enc_lane_sum_enable``: as E2, and the 304 nets with M2 wiring over new cells routed again; one kept net held FIXED in the detailed router
+     - views; not signed off: the router's marker rounds still routed kept nets again (910 nets with new wires by the diagnostic)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2, 122 cells added
+     - ``enc_lane/eco_sum_enable.rst``
+   * - E4
+     - ``enc_lane_sum_enable``: as E3, with every kept net FIXED in the detailed router (524 nets routed, 13,373 held); 25 threshold swaps
+     - release run: goals pass (516 nets routed again), hold fails on five APB scan inputs; power, IR and levels could not run (the tile's record report had been emptied)
+     - +17.5 (sign-off)
+     - 0
+     - -3.8 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2, 122 cells added
+     - ``enc_lane/eco_sum_enable.rst``
+   * - E5
+     - ``enc_lane_sum_enable``: as E4, with the clock nets over new cells keeping their wires (514 nets routed)
+     - views; not signed off: the flow's timing kept the same five hold misses, traced to ``delaynet_23_pclk`` (20.4 fF against 17.1 fF)
+     - -4.1 (flow, ``scan_en`` paths)
+     - not read
+     - -4.1 (FF, flow)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2, 122 cells added
+     - ``enc_lane/eco_sum_enable.rst``
+   * - E6
+     - ``enc_lane_sum_enable``: as E5, with an RVT buffer before five APB scan inputs (528 nets routed, 13,374 held); 11 threshold swaps
+     - sign-off: 28 checks pass, the goals among them (519 nets routed again); routing and LVS fail on three shorts of kept clock wires with new cells and wires; own checks: the clock insertion fails (595.0 ps against 595), the others pass
+     - +11.8 (sign-off)
+     - 0
+     - +0.9 (FF, sign-off)
+     - 0
+     - 0 router violations; routing and LVS fail (3 shorts)
+     - die 138,608.1 um2, 127 cells added
+     - ``enc_lane/eco_sum_enable.rst``
+   * - E7
+     - ``enc_lane_sum_enable``: as E6, with the clock nets over new cells routed again and obstructions beside the kept clock wires on M4 to M7 while routing
+     - sign-off: 27 checks passed (frozen, slack, routing, LVS, IR among them; the frozen goals pass on a separate run: 531 nets routed again), DRC, levels and goals still running at the stop, no verdict; every own check passes (clock insertion 590.6 ps, flat hold +7.4 ps)
+     - +12.0 (sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 router violations; routing and LVS pass; DRC not finished
+     - die 138,608.1 um2, 127 cells added
+     - ``enc_lane/eco_sum_enable.rst``

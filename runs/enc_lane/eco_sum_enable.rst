@@ -44,6 +44,9 @@ patched synthesis.
    * - sum mask
      - AND2 x16
      - each tile's term-enable AND3
+   * - hold delay on five scan inputs of APB registers (from run E6)
+     - BUFx2 (RVT) x5
+     - each register's SI pin
 
 Each SUM_ENABLE bit shares the data input of its TILE_ENABLE bit, since both reset to 1
 and load ``pwdata``. The image bit is ``NAND2(~SUM_ENABLE, ~rtop)``, as ``cfg_freeze``
@@ -58,9 +61,19 @@ little as 0.6 ps in places.
 
 Every release 1.0 cell is locked while the new cells are legalized, so none moves.
 
+The five hold buffers came last. In runs E4 and E5 (trials below), five scan
+connections into APB registers behind ``clk_split_124347`` (``ready_seen``,
+``coef_req``, ``apply_req`` and stage 1 and 2 of two synchronizers), each straight from
+a register on an earlier clock branch, missed hold at FF by 0.8 to 4.1 ps. The ECO's new
+wires beside the kept clock net ``delaynet_23_pclk`` raise it from 17.1 to 20.4 fF, and
+``clk_split_124347`` takes 47.9 ps at FF against 39.8 ps, so those registers take their
+clock 8 ps later than in release 1.0 (which kept 4.4 ps on the worst of them). An RVT
+buffer of about 15 ps at FF now sits before each of the five SI pins; the paths have
+10 ns in the shift mode. The registers are named in ``eco.tcl`` with this reason.
+
 .. image:: enc_lane_sum_enable.png
 
-The picture of run E2 (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
+The picture of run E6 (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
 drawn, and the wires of their nets in orange: the decode and error logic at the APB
 pins on the south edge, the registers and read logic in the middle channel, and the
 mask gates beside each tile's sum inputs.
@@ -68,36 +81,47 @@ mask gates beside each tile's sum inputs.
 Routing
 -------
 
-Run E2 routes only the ECO's nets. The ECO stage takes the wires of every net on a new
-cell (90 nets), and ``flow/enc_lane_sum_enable/route.tcl`` then:
+Run E7 routes only the ECO's nets and never reroutes any other. The ECO stage takes
+the wires of every net on a new cell (95 nets) and of every net with M1 or M2 wiring
+over a new cell (309 nets, all of them by M2, clock leaf nets among them, since that
+wiring covers the new pins' access or shorts them). Then
+``flow/enc_lane_sum_enable/route.tcl``:
 
 * removes the fillers before routing and places them again after it, as release 1.0's
   own ECO stage does;
 * takes the wires of the one unchanged net whose pin the detailed router could not
   join to its kept wire (``net3007`` on ``u_loop_delay.g_entry[28].stored[12]/D``,
   ``DRT-1231`` in the trials below), listed by name in the script;
+* puts an obstruction over every M4 to M7 segment of each clock net that keeps its
+  wires, one pitch and one wire width wider on every side (1,780 of them), so that no
+  new wire runs on the track beside a clock wire (trial E6: the new wires' coupling
+  moved the clock arrivals);
 * runs the global router, with M3 taken from it in the channels between tile columns.
-  It routes only the nets without wires (213 of the 220) and leaves the others' guides
-  as release 1.0 wrote them. E2's script also wrote the kept nets' guides back as it
-  had read them, which changed nothing; that step has since been taken out;
-* runs the detailed router. Nets that come routed are held as they are in its first
-  three rounds (its incremental mode); the later repair rounds may route again the
-  nets beside a marker.
+  It routes only the nets without wires and leaves the others' guides as release 1.0
+  wrote them;
+* writes every net that keeps its wires as FIXED, runs the detailed router, writes them
+  back as ROUTED and removes the obstructions. The router never rips up a FIXED net,
+  so it routes the nets without wires and clears every marker by moving those alone.
+  ``flow/enc_lane_sum_enable/wires.tcl`` writes each wire again operation by operation,
+  with its points, vias, patch rectangles, non-default rules and pin connections;
+  writing all 13,374 wires of E5's ECO database from ROUTED to FIXED and back gave a
+  DEF equal byte for byte to the one before.
 
-220 nets were routed (the 90, ``net3007`` and 129 new nets) and 13,677 kept their
-wires, the clock tree's among them. The detailed router ended at 0 violations after 7
-rounds (1,732, 550, 509, 52, 3, 3, 0) in 30 min on 12 threads; the ECO stage took
-1,898 s in all.
+539 nets were routed (95 on new cells, 309 over them, ``net3007``, and the new nets
+with wires) and 13,363 kept their wires. The detailed router ended at 0 violations
+after 7 rounds (3,358, 189, 112, 10, 3, 3, 0) in 51 min on 12 threads; the ECO stage
+took 3,229 s in all (E6 without the halos: 2,355 s).
 
-Sign-off's frozen check counts 696 nets routed again, against the goal of at most 688
-set before the ECO ran. ``scripts/net_changes.py``, a diagnostic that compares the
-routing of every net of the start and final DEF that the frozen check writes, finds
-716 nets with new wires (it counts every new net with wires): 122 new nets, 90 nets on
-new cells, 202 release 1.0 nets within 2 um of a new cell, 95 within 5 um and 207
-further away, all of those in the middle channel between x = 150 and 225 um, where the
-new nets from the registers run to the tiles' mask gates. The 509 markers left after
-the three incremental rounds lie between new wires and kept ones, mostly M2 shorts and
-spacing over the new cells, and the repair rounds clear them by routing both again.
+``scripts/net_changes.py``, a diagnostic that compares the routing of every net of
+release 1.0's DEF and the final DEF, finds 531 nets with new wires: 127 new nets, 95
+nets on new cells, 299 release 1.0 nets within 2 um of a new cell, 6 within 5 um and 4
+further away, all of them among the nets that the ECO stage took. Sign-off's frozen
+check counts the same 531 nets routed again (goal at most 688; E6: 519 by both).
+
+Run E2, the form before, kept the nets over new cells and let the detailed router hold
+routed nets only in its first three rounds (its incremental mode): its repair rounds
+then routed again 594 release 1.0 nets beside their markers, 207 of them in the middle
+channel away from any new cell, and sign-off counted 696 nets routed again.
 
 Earlier forms, in order:
 
@@ -164,17 +188,190 @@ Earlier forms, in order:
        counts 734 nets with new wires against E2's 716 (231 of them further than 5 um
        from a new cell, against 207). The markers lie at the pins, old and new, not
        along the runs, so the change was not taken.
+   * - run E3 (inputs of ``a77a560``): as E2, and the ECO stage also takes the wires
+       of the 304 nets with M1 or M2 wiring over a new cell (all of them by M2); one
+       kept net, ``_00003_``, held FIXED in the detailed router, which then makes its
+       rounds that rip up every net incremental
+     - 524 nets, 13,373 kept
+     - 0 violations after 7 rounds (3,549, 406, 353, 11, 1, 1, 0) in 29 min, but the
+       router's marker rounds rip up kept nets all the same (a FIXED net only changes
+       its full rip-ups): the diagnostic counts 910 nets with new wires, 395 of them
+       kept ones. Built to its views, not signed off.
+   * - run E4 (``936d49c``): every kept net FIXED while the detailed router runs and
+       written back as ROUTED after it (``wires.tcl``)
+     - 524 nets, 13,373 FIXED
+     - 0 violations after 6 rounds (3,192, 117, 52, 12, 2, 0) in 37 min; the
+       diagnostic counts 516 nets with new wires, 0 kept ones. Its release run (its
+       record run was stopped by mistake): goals pass (nets routed again 516, cells
+       resized 25), setup +17.5 ps at SS, and hold at FF -3.8 ps on five scan inputs
+       of APB registers (``ready_seen``, ``apply_ack_sync`` stage 1, ``coef_req``,
+       ``apply_req``, ``ready_sync`` stage 2), 11.8 ps in all, in the function and
+       shift modes. Its power, IR and levels checks could not run: the tile's record
+       report had been emptied by a stray start of the tile's sign-off, and was made
+       again (SIGNOFF PASS, the same figures) after.
+   * - run E5 (``0e23bbc``): as E4, but the clock nets over new cells keep their wires
+       (10 of the 304 had been leaf nets of the APB registers' clock gates), taken
+       first for the cause of the hold misses
+     - 514 nets, 13,383 FIXED
+     - 0 violations after 6 rounds (2,989, 137, 49, 6, 6, 0); the diagnostic counts
+       504 nets. The flow's own timing kept the same five hold misses (worst -4.1 ps
+       at FF), whose cause is the capture clock: ``delaynet_23_pclk``, which feeds
+       ``clk_split_124347`` ahead of those registers and keeps its release 1.0 wire,
+       reads 20.4 fF against release 1.0's 17.1 fF beside the ECO's new wires, and the
+       buffer takes 47.9 ps at FF against 39.8 ps. Not signed off.
+   * - run E6 (``94b8699``): as E5, with an RVT buffer before each of the five scan
+       inputs
+     - 528 nets, 13,374 FIXED
+     - 0 violations after 7 rounds (2,969, 143, 50, 5, 2, 2, 0) in 38 min; the
+       diagnostic counts 519 nets. Sign-off: slack passes (hold at FF +0.9 ps by flat
+       timing), but routing and LVS fail on three shorts of kept clock wires: two with
+       new wires (``clknet_1_0__leaf_u_apb_regs.enable_clk`` with ``net6286``,
+       ``clknet_2_3__leaf_u_filter_sum.g_half[0].half_clk`` with ``net3471``) and one
+       with the new register ``u_apb_regs.sum_enable[13]``, which the detailed router
+       did not report, since it checks nothing between two fixed objects. The clock
+       insertion check failed at SS: 595.0 ps against 595 ps, on
+       ``u_output_stage.g_delay[5].stored_valid``; the new wires beside
+       ``clk_trunk_4_net`` raise it from 58.7 to 59.2 fF and ``clk_trunk_4`` from
+       64.6 to 67.0 ps, which every register after it carries.
 
 After routing, the timing stage (``flow/enc_lane_sum_enable/timing.tcl``) swaps LVT and
 RVT cells on the ``clk_core`` paths within 8 ps of their setup limit at SS for their
-SLVT twins, which keep footprint and pins, so no wire changes. On E2 it swapped 11
-cells (E1: 67). Its own timing, with the flow's constraints, read -1.6 ps at SS before
-and after the swaps, on paths from the ``scan_en`` port to scan-enable pins of APB
-registers that hold no swappable cell; the flow's constraints leave ``scan_en`` free,
-and sign-off's modes hold it by case analysis.
+SLVT twins, which keep footprint and pins, so no wire changes. On E6 it swapped 11
+cells (E2: 11, E4 and E5: 25, E1: 67). Its own timing, with the flow's constraints, read
+-3.7 ps of setup at SS before and after the swaps (E2: -1.6 ps), on paths from the
+``scan_en`` port to scan-enable pins of APB registers that hold no swappable cell; the
+flow's constraints leave ``scan_en`` free, and sign-off's modes hold it by case
+analysis. Its hold at FF read +0.9 ps (E4 -3.8 ps, E5 -4.1 ps, on the scan inputs
+above).
 
-Results
--------
+Results of E6 and E7
+--------------------
+
+Runs E6 and E7 are each one ``make sum-enable-views`` on this machine on 2026-12-26 in
+L21's build folder, from the inputs of commits ``94b8699`` and ``4292041``, on release
+1.0's final top (L20's, rebuilt by L21).
+
+E6's sign-off (``make sum-enable-signoff SIGNOFF_FLAGS=--record``, 8 threads; its
+release run beside it was stopped when E6 had failed) ended ``SIGNOFF FAIL
+enc_lane_sum_enable (not signed off): 28 passed; failed: routing, lvs``, with the goals
+met (cells added 127, removed 0, resized 11, moved 0, nets routed again 519, equal to
+the diagnostic's count) and DRC passing after 54 min. Its lines::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    FAIL  routing      4 of 6 items passed
+            fail shorts: 2 shorts: clknet_2_3__leaf_u_filter_sum.g_half[0].half_clk to net3471
+            on M2 at 272.340 134.415 um, clknet_1_0__leaf_u_apb_regs.enable_clk to net6286 on
+            V2 at 242.253 129.645 um
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 3 shorts: [the two above], clknet_1_1__leaf_u_apb_regs.first_clk to
+            the inside of u_apb_regs.sum_enable[13]$_DFF_P_
+
+It read setup +11.8 ps at SS and hold +0.9 ps at FF in both modes, power 264.9 mW and
+IR within its limits. A record run writes its figures into ``runs/signoff.csv`` even
+when it fails; E6's were taken out again, so the file keeps E2's. Its own
+checks (``make sum-enable-checks``): four-state, scan shift (9 chains), gating, flat
+timing (SS setup +11.8 ps, hold +30.0 ps; FF hold +0.9 ps), power (idle 4.0%, partial
+16.2%, no toggle on the disabled tiles), the Liberty comparison and the floorplan rules
+pass; the clock insertion at SS fails, 513.5 to 595.0 ps against at most 595 ps (spread
+81.5 ps), on ``u_output_stage.g_delay[5].stored_valid``, 2.9 ps later than in release
+1.0 through ``clk_trunk_4`` (above). E7 takes the clock nets over new cells again and
+keeps new wires off the tracks beside the kept clock wires.
+
+E7: ECO stage 3,229 s, timing stage 39 s (11 threshold swaps; the flow's own timing read
+-2.0 ps of setup at SS on the ``scan_en`` paths above and +7.4 ps of hold at FF), final
+stage 125 s, views 418 s. Its record sign-off (``signoff run
+signoff/enc_lane_sum_enable.toml -j 8 --record``, started on the final stage's output
+while the views were still being written) had passed these 27 checks when this record
+was written, with DRC, levels and the goals check still running::
+
+    PASS  lock, size, parasitics, placement, electrical, slack, corners, structure,
+          design, crossings, frozen, grid, clocks, constrained, exceptions, sdc, equiv,
+          rtl, macros, bench, coverage, routing, power, gatesim, ir, lvs, mutants
+
+The stop of this session ended that run. A run of the frozen and goals checks alone (``--only frozen,goals``,
+``build/signoff/e7_goals``) passed the frozen check and the five goals on its figures:
+cells added 127 (at most 334), removed 0, resized 11 (at most 100), moved 0, nets
+routed again 531 (at most 688). Its two other goals, on throughput and die area, read
+figures that only the bench and size checks measure, so that run ends ``SIGNOFF FAIL``
+on them as errors; the record run judges all seven.
+
+E7's figures, from its sign-off reports and its own checks (``make sum-enable-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L20 (release 1.0)
+     - E2
+     - E6
+     - E7
+   * - setup slack at SS, sign-off
+     - +12.9 ps
+     - +12.1 ps
+     - +11.8 ps
+     - +12.0 ps
+   * - hold slack at FF, sign-off
+     - +4.4 ps
+     - +0.4 ps
+     - +0.9 ps
+     - +7.4 ps
+   * - flat timing, setup SS / hold FF
+     - +12.9 / +4.4 ps
+     - +12.1 / +0.4 ps
+     - +11.8 / +0.9 ps
+     - +12.0 / +7.4 ps
+   * - clock insertion at SS, every ``clk_core`` flop
+     - 511.0 to 592.1 ps
+     - 511.3 to 592.6 ps
+     - 513.5 to 595.0 ps (miss)
+     - 510.6 to 590.6 ps
+   * - clock spread at SS
+     - 81.0 ps
+     - 81.3 ps
+     - 81.5 ps
+     - 80.0 ps
+   * - IR drop at full load, VDD / VSS
+     - 1.32% / 1.40%
+     - 1.32% / 1.40%
+     - pass (not kept)
+     - 1.32% / 1.40%
+   * - cells added / resized / moved
+     - 
+     - 122 / 11 / 0
+     - 127 / 11 / 0
+     - 127 / 11 / 0
+   * - nets routed again (sign-off)
+     - 
+     - 696
+     - 519
+     - 531
+
+The worst hold at FF in E7 is +7.4 ps, from ``u_loop_delay.g_entry[18].stored[5]`` to
+``u_core_ctrl.cfg_first[0]``; the APB scan inputs of E4 and E5 now have their buffers.
+The latest ``clk_core`` insertion at SS is 590.6 ps, 1.5 ps earlier than release 1.0's:
+the clock nets over new cells were routed again without release 1.0's detours, and no
+new wire runs beside a kept clock wire on M4 to M7.
+
+E7's own checks all pass: four-state (patched RTL); scan shift through 9 of 9 chains
+(chain 6: 3,727 cells, chain 8: 150, 7,488 shifts); 96.7% of flops gated, 0.3% SLVT;
+flat timing at SS (setup +12.0 ps, hold +28.2 ps) and FF (hold +7.4 ps); clock
+insertion at SS 510.6 to 590.6 ps with 80.0 ps of spread (TT 397.4 to 470.3 ps, FF
+328.4 to 408.0 ps, no limit); power idle 4.0% and partial 16.2% of full load with no
+toggle on the disabled tiles' multiplier inputs; the floorplan rules; and the Liberty
+comparison at TT and FF (``make sum-enable-checks``). That make's SS run of the Liberty
+comparison started before E7's views were written and so read E6's; it was started
+again on E7's views and had not ended at the stop.
+
+Results of E2
+-------------
 
 Run E2 is one ``make sum-enable-views`` on this machine on 2026-12-26 in L21's build
 folder, from the inputs of commit ``077d87f``, from release 1.0's final top (L20's,
@@ -200,7 +397,10 @@ release run)::
 The frozen check reads 0 changes on ports, pins, pin order, outline, placement and
 clock tree, the 34 changes of the new flops, their clock gate and buffer being those
 that ``except`` lists. The pending row's text in the goals line is still E1's, since
-the list was rewritten after the run read it.
+the list was rewritten after the run read it. E2's release run (``signoff run
+--release``, 5 threads beside the record run, 52 min) ended ``SIGNOFF FAIL
+enc_lane_sum_enable (not signed off): 30 passed; failed: goals``, since a release run
+fails an open item; the comparison with the recorded figures passed.
 
 .. list-table::
    :header-rows: 1
@@ -326,21 +526,26 @@ of segments within some nets differs), so E2's sign-off and own checks stand for
 What is open
 ------------
 
-* The goal on nets routed again: 696 against at most 688 (E2). The repair rounds of the
-  detailed router route again the release 1.0 nets beside the markers that the three
-  incremental rounds leave between new and kept wires, at the pins of new cells and of
-  the release 1.0 cells that the ECO's nets join. Lifting the new nets' runs to M5 to
-  M7 gave 734 nets in the diagnostic's count against E2's 716 (trial above). Routing
-  again every release 1.0 net whose M1 or M2 wiring lies over a new cell would not help
-  either: there are 331 such nets in release 1.0's DEF, and 192 of them kept their wires
-  in E2. A next run would place the new cells on sites with less M1 and M2 wiring above
-  them; not tried.
-* The release run of ``signoff/enc_lane_sum_enable.toml`` on E2
-  (``signoff run --release``, 5 threads beside the record run, 52 min) ends
-  ``SIGNOFF FAIL enc_lane_sum_enable (not signed off): 30 passed; failed: goals``: a
-  release run fails an open item. Its other 30 checks passed, the comparison with the
-  recorded figures among them.
-* ``make signoff`` was not run from an empty ``build/`` with the ECO in it; E2 was built
-  in L21's build folder, with release 1.0's stages up to date by their content hashes.
-* The hold margin at FF is +0.4 ps in E2 (L20 +4.4 ps), on a ``pclk`` path of the APB
-  registers.
+* Release 1.1 is not made. No run of the ECO has yet given SIGNOFF PASS in its record
+  and release runs. E2, the last form with a complete sign-off, leaves the goal on nets
+  routed again at 696 against at most 688. E4 meets that goal (516) and misses hold at
+  FF by 3.8 ps on five APB scan inputs. E6 meets slack (hold +0.9 ps at FF) and, by the
+  diagnostic's count, the goal (519 nets), but fails routing and LVS on three shorts of
+  kept clock wires and the clock insertion check by less than 0.1 ps (595.0 ps).
+* E7 (``4292041``, the form that ``make`` now builds): its record sign-off had not
+  ended when this stop was made (DRC, levels and goals were still running) and was
+  stopped with it, so E7 has no verdict; its release run and ``make handoff`` on its
+  build were not run. Every own check and 27 sign-off checks pass on it, and the frozen
+  goals pass in a run of their own. Next: its record and release runs, then release
+  1.1's commit in the README.
+* ``make signoff`` was not run from an empty ``build/`` with the ECO in it; every ECO
+  run here was built in L21's build folder, with release 1.0's stages up to date by
+  their content hashes.
+* The clock insertion margin at SS is thin at both releases (release 1.0: 2.9 ps). Any
+  new wire on a track beside the clock trunk above the middle channel moves every
+  register after it (E6: 2.4 ps from ``clk_trunk_4_net``); E7's halos keep new wires
+  off those tracks on M4 to M7, not on M2 and M3.
+* The five hold buffers are placed by the registers' names, chosen from the timing of
+  runs E4 and E5, not by a timing query in the ECO stage.
+* The 48 tile runs in place of the power check are L21's, taken on the grounds that the
+  tile and its stimulus are unchanged, without a tile run on the patched bench.

@@ -25,7 +25,8 @@ missed by one grid cell (written down in the record).
 
 `make handoff-1.0` collects the views of T11 and L20 (HANDOFF PASS, 22 files, as
 `make handoff` on L21), and `doc/integration.rst` lists them with their runs. `make
-handoff` now collects release 1.1, the tile and E2's top (HANDOFF PASS, 22 files).
+handoff` collects release 1.1, the tile and the ECO's top as last built (HANDOFF PASS,
+22 files, on E2's build; not run on E6 or E7).
 
 Figures come from runs T11 and L20, built on this machine, and were made again by run
 L21: one uninterrupted `make signoff` from an empty `build/` on a clean clone of commit
@@ -50,19 +51,24 @@ changes are patches in `eco/` that make applies to a copy of the tree, and
 `flow/enc_lane_sum_enable/` adds the cells to a copy of L20's database, with every
 release 1.0 cell locked, and routes it. The tile is T11 as released.
 
-**Release 1.1 is not made yet.** Its ECO run E2 (record
-`runs/enc_lane/eco_sum_enable.rst`), built from the inputs of commit `077d87f` and
-again, with the same cells and wires, from those of `7bb18f7`, added
-122 cells, moved none of release 1.0's and routed only the ECO's 220 nets, keeping
-every other wire of release 1.0. Its sign-off passes 29 checks, setup (+12.1 ps at SS),
-hold (+0.4 ps at FF), the frozen check, equivalence with the patched synthesis, DRC,
-LVS, IR (1.32% / 1.40%) and the patched bench among them, and every own check passes,
-the clock insertion at SS (592.6 ps against 595) and flat timing included. One target
-is open: sign-off's goal on nets routed again reads 696 against at most 688, because
-the detailed router's repair rounds route again release 1.0 nets beside the markers
-between new and kept wires. It stands in `signoff/pending`, so E2's sign-off reads
-SIGNOFF OPEN and its release run fails on that item. The earlier run E1 routed every
-signal wire again (11,747 nets), which also took the clock insertion to 599.6 ps.
+**Release 1.1 is not made yet.** Its ECO has been run seven times (record
+`runs/enc_lane/eco_sum_enable.rst`). The form that `make` now builds (run E7, inputs of
+commit `4292041`) adds 127 cells, moves none of release 1.0's, routes only the nets on
+new cells or with M2 wiring over them and holds every other wire of release 1.0 FIXED in
+the detailed router, with obstructions beside the kept clock wires. On E7 every own check
+passes: flat timing (setup +12.0 ps at SS, hold +7.4 ps at FF), the latest `clk_core`
+insertion at SS 590.6 ps (limit 595, release 1.0 592.1 ps) with 80.0 ps of spread, scan,
+four-state, gating, power, Liberty and floorplan; its sign-off had passed 27 checks, the
+frozen check and the five frozen goals among them (531 nets routed again, 127 cells
+added, 11 resized, none moved), with DRC, levels and the goals check still running when
+this stop was made, so E7 has no verdict yet and no release run.
+The runs before it: E2 (inputs of `077d87f`) passed 29 sign-off checks and every own
+check, with one open goal, 696 nets routed again against at most 688, so its release run
+failed; its figures fill the release 1.1 column below. E4 met that goal (516 nets) and
+missed hold at FF by 3.8 ps on five APB scan inputs, which now have a buffer each. E6
+(inputs of `94b8699`) passed slack (hold +0.9 ps at FF), but kept clock wires over new
+cells shorted them (routing and LVS fail) and new wires beside the clock trunk took the
+latest `clk_core` insertion to 595.0 ps against at most 595 ps.
 
 **RTL freeze** is declared at commit `952c7ac`. Changes since, each with its reason from
 a report: the spine in four copies (flat timing of L7, design review row DR-17) and the

@@ -73,7 +73,7 @@ buffer of about 15 ps at FF now sits before each of the five SI pins; the paths 
 
 .. image:: enc_lane_sum_enable.png
 
-The picture of run E6 (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
+The picture of run E7 (``make sum-enable-picture``) shows the new cells in red, 1 um larger than
 drawn, and the wires of their nets in orange: the decode and error logic at the APB
 pins on the south edge, the registers and read logic in the middle channel, and the
 mask gates beside each tile's sum inputs.
@@ -366,9 +366,9 @@ flat timing at SS (setup +12.0 ps, hold +28.2 ps) and FF (hold +7.4 ps); clock
 insertion at SS 510.6 to 590.6 ps with 80.0 ps of spread (TT 397.4 to 470.3 ps, FF
 328.4 to 408.0 ps, no limit); power idle 4.0% and partial 16.2% of full load with no
 toggle on the disabled tiles' multiplier inputs; the floorplan rules; and the Liberty
-comparison at TT and FF (``make sum-enable-checks``). That make's SS run of the Liberty
-comparison started before E7's views were written and so read E6's; it was started
-again on E7's views and had not ended at the stop.
+comparison at SS, TT and FF. That make's SS run of the Liberty comparison started
+before E7's views were written and so read E6's; it was run again on E7's views and
+passed, as its TT and FF runs, which started after the views, had.
 
 Results of E2
 -------------

@@ -296,7 +296,7 @@ was written, with DRC, levels and the goals check still running::
           design, crossings, frozen, grid, clocks, constrained, exceptions, sdc, equiv,
           rtl, macros, bench, coverage, routing, power, gatesim, ir, lvs, mutants
 
-The stop of this session ended that run. A run of the frozen and goals checks alone (``--only frozen,goals``,
+That run was ended there. A run of the frozen and goals checks alone (``--only frozen,goals``,
 ``build/signoff/e7_goals``) passed the frozen check and the five goals on its figures:
 cells added 127 (at most 334), removed 0, resized 11 (at most 100), moved 0, nets
 routed again 531 (at most 688). Its two other goals, on throughput and die area, read
@@ -533,8 +533,8 @@ What is open
   diagnostic's count, the goal (519 nets), but fails routing and LVS on three shorts of
   kept clock wires and the clock insertion check by less than 0.1 ps (595.0 ps).
 * E7 (``4292041``, the form that ``make`` now builds): its record sign-off had not
-  ended when this stop was made (DRC, levels and goals were still running) and was
-  stopped with it, so E7 has no verdict; its release run and ``make handoff`` on its
+  ended (DRC, levels and goals were still running) when it was ended for this record,
+  so E7 has no verdict; its release run and ``make handoff`` on its
   build were not run. Every own check and 27 sign-off checks pass on it, and the frozen
   goals pass in a run of their own. Next: its record and release runs, then release
   1.1's commit in the README.

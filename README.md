@@ -61,7 +61,7 @@ insertion at SS 590.6 ps (limit 595, release 1.0 592.1 ps) with 80.0 ps of sprea
 four-state, gating, power, Liberty and floorplan; its sign-off had passed 27 checks, the
 frozen check and the five frozen goals among them (531 nets routed again, 127 cells
 added, 11 resized, none moved), with DRC, levels and the goals check still running when
-this stop was made, so E7 has no verdict yet and no release run.
+its record run was ended, so E7 has no verdict yet and no release run.
 The runs before it: E2 (inputs of `077d87f`) passed 29 sign-off checks and every own
 check, with one open goal, 696 nets routed again against at most 688, so its release run
 failed; its figures fill the release 1.1 column below. E4 met that goal (516 nets) and

@@ -669,8 +669,8 @@ the nets on new cells or with M2 wiring over them; every other wire of release 1
 clock tree's included, is kept. On E7 every own check passes: flat setup +12.0 ps at SS
 and hold +7.4 ps at FF, the latest ``clk_core`` insertion at SS 590.6 ps (release 1.0
 592.1 ps) with 80.0 ps of spread, scan shift through the nine chains below. Its
-sign-off had passed 27 checks, DRC, levels and the goals check still running, when
-these notes were written; it has no verdict or release run yet. Run E2, the last form with a complete
+record sign-off gives SIGNOFF PASS (30 checks, the frozen check and its goals among
+them); its release run was not run yet. Run E2, the last form with a complete
 sign-off, passed 29 checks and every own check (setup +12.1 ps at SS, hold +0.4 ps at
 FF, IR 1.32% / 1.40% at full load, latest ``clk_core`` insertion 592.6 ps) with one open
 goal, 696 nets routed again against at most 688. The timing figures above this section

@@ -442,11 +442,11 @@ lines, the diagnosis and the fix of each deciding run.
      - ``enc_lane/eco_sum_enable.rst``
    * - E7
      - ``enc_lane_sum_enable``: as E6, with the clock nets over new cells routed again and obstructions beside the kept clock wires on M4 to M7 while routing
-     - sign-off: 27 checks passed (frozen, slack, routing, LVS, IR among them; the frozen goals pass on a separate run: 531 nets routed again), DRC, levels and goals still running when the run was ended, no verdict; every own check passes (clock insertion 590.6 ps, flat hold +7.4 ps)
+     - sign-off PASS (record run, 30 checks; 531 nets routed again against 688); every own check passes (clock insertion 590.6 ps, flat hold +7.4 ps); release run not run
      - +12.0 (sign-off)
      - 0
      - +7.4 (FF, sign-off)
      - 0
-     - 0 router violations; routing and LVS pass; DRC not finished
+     - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, 127 cells added
      - ``enc_lane/eco_sum_enable.rst``

@@ -18,19 +18,19 @@ enc_lane,wire_length_um,235525
 enc_lane_sum_enable,bench_msym_per_s,1062.7
 enc_lane_sum_enable,bench_residual_first,90.27
 enc_lane_sum_enable,bench_residual_last,5.14
-enc_lane_sum_enable,cell_area_um2,1967.26
+enc_lane_sum_enable,cell_area_um2,1967.63
 enc_lane_sum_enable,core_area_um2,138001
 enc_lane_sum_enable,die_area_um2,138608
 enc_lane_sum_enable,excepted_endpoints,656
 enc_lane_sum_enable,exceptions,14
-enc_lane_sum_enable,hold_slack_ns,0.000429
+enc_lane_sum_enable,hold_slack_ns,0.007406
 enc_lane_sum_enable,max_delays_ns,10.941
 enc_lane_sum_enable,period_ns,0.941
-enc_lane_sum_enable,power_mw,264.883
-enc_lane_sum_enable,setup_slack_ns,0.012094
+enc_lane_sum_enable,power_mw,264.877
+enc_lane_sum_enable,setup_slack_ns,0.012047
 enc_lane_sum_enable,synth_cells,8544
 enc_lane_sum_enable,timed_endpoints,11468
-enc_lane_sum_enable,wire_length_um,238236
+enc_lane_sum_enable,wire_length_um,238432
 enc_tile,cell_area_um2,3585.34
 enc_tile,core_area_um2,6114.85
 enc_tile,die_area_um2,6194.75

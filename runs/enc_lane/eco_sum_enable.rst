@@ -289,14 +289,18 @@ E7: ECO stage 3,229 s, timing stage 39 s (11 threshold swaps; the flow's own tim
 -2.0 ps of setup at SS on the ``scan_en`` paths above and +7.4 ps of hold at FF), final
 stage 125 s, views 418 s. Its record sign-off (``signoff run
 signoff/enc_lane_sum_enable.toml -j 8 --record``, started on the final stage's output
-while the views were still being written) had passed these 27 checks when this record
-was written, with DRC, levels and the goals check still running::
+while the views were still being written) ended, after 35 min of DRC::
 
     PASS  lock, size, parasitics, placement, electrical, slack, corners, structure,
           design, crossings, frozen, grid, clocks, constrained, exceptions, sdc, equiv,
           rtl, macros, bench, coverage, routing, power, gatesim, ir, lvs, mutants
+    PASS  drc          3 of 3 items passed, 2106 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    figures: ... power_mw=264.88 period_ns=0.941 setup_slack_ns=0.012047 hold_slack_ns=0.007406 ...
+    SIGNOFF PASS enc_lane_sum_enable: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-That run was ended there. A run of the frozen and goals checks alone (``--only frozen,goals``,
+Its figures are in ``runs/signoff.csv``. Before it ended, a run of the frozen and goals checks alone (``--only frozen,goals``,
 ``build/signoff/e7_goals``) passed the frozen check and the five goals on its figures:
 cells added 127 (at most 334), removed 0, resized 11 (at most 100), moved 0, nets
 routed again 531 (at most 688). Its two other goals, on throughput and die area, read
@@ -526,18 +530,15 @@ of segments within some nets differs), so E2's sign-off and own checks stand for
 What is open
 ------------
 
-* Release 1.1 is not made. No run of the ECO has yet given SIGNOFF PASS in its record
-  and release runs. E2, the last form with a complete sign-off, leaves the goal on nets
+* Release 1.1 is not made. E7's record run gives SIGNOFF PASS, but its release run
+  (``signoff run --release``, about 45 min) was not run. E2, the last form with a complete sign-off, leaves the goal on nets
   routed again at 696 against at most 688. E4 meets that goal (516) and misses hold at
-  FF by 3.8 ps on five APB scan inputs. E6 meets slack (hold +0.9 ps at FF) and, by the
-  diagnostic's count, the goal (519 nets), but fails routing and LVS on three shorts of
+  FF by 3.8 ps on five APB scan inputs. E6 meets slack (hold +0.9 ps at FF) and the goal
+  (519 nets), but fails routing and LVS on three shorts of
   kept clock wires and the clock insertion check by less than 0.1 ps (595.0 ps).
-* E7 (``4292041``, the form that ``make`` now builds): its record sign-off had not
-  ended (DRC, levels and goals were still running) when it was ended for this record,
-  so E7 has no verdict; its release run and ``make handoff`` on its
-  build were not run. Every own check and 27 sign-off checks pass on it, and the frozen
-  goals pass in a run of their own. Next: its record and release runs, then release
-  1.1's commit in the README.
+* E7 (``4292041``, the form that ``make`` now builds): its release run and ``make
+  handoff`` on its build were not run. Next: both, then release 1.1's commit in the
+  README.
 * ``make signoff`` was not run from an empty ``build/`` with the ECO in it; every ECO
   run here was built in L21's build folder, with release 1.0's stages up to date by
   their content hashes.

@@ -58,13 +58,15 @@ new cells or with M2 wiring over them and holds every other wire of release 1.0 
 the detailed router, with obstructions beside the kept clock wires. On E7 every own check
 passes: flat timing (setup +12.0 ps at SS, hold +7.4 ps at FF), the latest `clk_core`
 insertion at SS 590.6 ps (limit 595, release 1.0 592.1 ps) with 80.0 ps of spread, scan,
-four-state, gating, power, Liberty and floorplan; its sign-off had passed 27 checks, the
-frozen check and the five frozen goals among them (531 nets routed again, 127 cells
-added, 11 resized, none moved), with DRC, levels and the goals check still running when
-its record run was ended, so E7 has no verdict yet and no release run.
+four-state, gating, power, Liberty and floorplan. Its record sign-off gives **SIGNOFF
+PASS** (30 checks: setup +12.0 ps at SS, hold +7.4 ps at FF, IR 1.32% / 1.40% at full
+load, 264.9 mW, the frozen check, and every goal: 531 nets routed again against at most
+688, 127 cells added, 11 resized, none moved; figures in `runs/signoff.csv`). Its release
+run (`--release`) and `make handoff` on its build were not run yet, so release 1.1 is
+not made.
 The runs before it: E2 (inputs of `077d87f`) passed 29 sign-off checks and every own
 check, with one open goal, 696 nets routed again against at most 688, so its release run
-failed; its figures fill the release 1.1 column below. E4 met that goal (516 nets) and
+failed. E4 met that goal (516 nets) and
 missed hold at FF by 3.8 ps on five APB scan inputs, which now have a buffer each. E6
 (inputs of `94b8699`) passed slack (hold +0.9 ps at FF), but kept clock wires over new
 cells shorted them (routing and LVS fail) and new wires beside the clock trunk took the
@@ -84,7 +86,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 
 ## Targets
 
-| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E2) |
+| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E7; not released) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 (patched bench) |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -94,13 +96,13 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11, L21 | T11 as released |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | T11, L21 | T11 as released |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | T11-IR | T11 as released |
-| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | 29 checks pass; the goal on nets routed again is open, 696 against 688 (pending); release run fails on it |
-| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +12.1 ps SS / +0.4 ps FF |
-| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +12.1 ps SS, hold +0.4 ps FF |
+| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | PASS (E7 record run, 30 checks; 531 nets routed again against at most 688); release run not run |
+| top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +12.0 ps SS / +7.4 ps FF |
+| flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +12.0 ps SS, hold +7.4 ps FF |
 | top die area | at most 138,609 um2 | 138,608.1 um2 | L20, L21 | 138,608.1 um2 (outline frozen) |
 | top IR drop at the bumps, full load | at most 2.5% | VDD 1.32%, VSS 1.40% (tiles at 16.04 mW each) | L21-IR | VDD 1.32%, VSS 1.40% |
-| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20, L21 | 511.3 to 592.6 ps |
-| clock skew across both levels | at most 100 ps | 81.0 ps | L20, L21 | 81.3 ps |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 511.0 to 592.1 ps | L20, L21 | 510.6 to 590.6 ps |
+| clock skew across both levels | at most 100 ps | 81.0 ps | L20, L21 | 80.0 ps |
 | slew | 320 ps, clock pins 60 ps at TT | pass at every corner (worst data pin 305 ps at SS; clock pins 49.9 ps at TT) | L20, L21 | pass at every corner (sign-off electrical) |
 | channels between tiles | at most 12 um | 10.152 um | L20, L21 | 10.152 um |
 | flip-flops behind clock gates | at least 92% | 96.7% (final netlists) | L20, L21 | 96.7% |

@@ -276,7 +276,7 @@ the diagnostic's count) and DRC passing after 54 min. Its lines::
 
 It read setup +11.8 ps at SS and hold +0.9 ps at FF in both modes, power 264.9 mW and
 IR within its limits. A record run writes its figures into ``runs/signoff.csv`` even
-when it fails; E6's were taken out again, so the file keeps E2's. Its own
+when it fails; E6's were taken out again, and the file now holds E7's. Its own
 checks (``make sum-enable-checks``): four-state, scan shift (9 chains), gating, flat
 timing (SS setup +11.8 ps, hold +30.0 ps; FF hold +0.9 ps), power (idle 4.0%, partial
 16.2%, no toggle on the disabled tiles), the Liberty comparison and the floorplan rules

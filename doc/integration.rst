@@ -623,9 +623,9 @@ lists the cells added and the nets routed again.
 
 ``make handoff`` collects release 1.1 (the tile and the ECO's top) into
 ``build/handoff`` and ``make handoff-1.0`` collects release 1.0 into
-``build/handoff_1.0``. On E2's build ``make handoff`` gave HANDOFF PASS with 22 files,
-its top's functional SDC equal to the one that E2's views step wrote; it was not run on
-E6 or E7. ``make lane-views`` still builds release 1.0's top from its own
+``build/handoff_1.0``. On E7's build, at commit ``5c3ff90``, ``make handoff`` gave
+HANDOFF PASS with 22 files, its top's functional SDC equal to the one that E7's views
+step wrote and its top's LEF byte for byte release 1.0's (``runs/release_1.1.rst``). ``make lane-views`` still builds release 1.0's top from its own
 RTL and scripts, and ``make signoff`` builds and signs off both.
 
 The 32 new flip-flops are scan cells. The 16 ``pclk`` flops join chain 8 and the 16
@@ -663,25 +663,23 @@ and clear it only in a later apply after the filter is back, since a filter that
 out keeps adapting on an error that no longer depends on its output (specification,
 "Filter sum and output"). A lane that never writes SUM_ENABLE behaves as release 1.0.
 
-Release 1.1 is not made yet (run record, "What is open"). The ECO as ``make`` now builds
-it (run E7) adds 127 cells, 5 of them hold buffers on APB scan inputs, and routes only
-the nets on new cells or with M2 wiring over them; every other wire of release 1.0, the
-clock tree's included, is kept. On E7 every own check passes: flat setup +12.0 ps at SS
-and hold +7.4 ps at FF, the latest ``clk_core`` insertion at SS 590.6 ps (release 1.0
-592.1 ps) with 80.0 ps of spread, scan shift through the nine chains below. Its
-record sign-off gives SIGNOFF PASS (30 checks, the frozen check and its goals among
-them); its release run was not run yet. Run E2, the last form with a complete
-sign-off, passed 29 checks and every own check (setup +12.1 ps at SS, hold +0.4 ps at
-FF, IR 1.32% / 1.40% at full load, latest ``clk_core`` insertion 592.6 ps) with one open
-goal, 696 nets routed again against at most 688. The timing figures above this section
+Release 1.1 is commit ``5c3ff90``: run E7 (inputs of ``4292041``) gives SIGNOFF PASS in
+its release run (31 checks) and its record run (``runs/release_1.1.rst``). The ECO adds
+127 cells, 5 of them hold buffers on APB scan inputs, and routes only the nets on new
+cells or with M2 wiring over them; every other wire of release 1.0, the clock tree's
+included, is kept. On E7 every own check passes: flat setup +12.0 ps at SS and hold
++7.4 ps at FF, the latest ``clk_core`` insertion at SS 590.6 ps (release 1.0 592.1 ps)
+with 80.0 ps of spread, scan shift through the nine chains above. Sign-off reads IR
+1.32% / 1.40% at full load and 264.9 mW. The timing figures above this section
 are release 1.0's.
 
 What was not run or checked
 ---------------------------
 
-* Release 1.1's ECO runs (E2 to E7) were built and signed off in L21's build folder, not
-  by one ``make signoff`` from an empty ``build/``, and none has yet passed its release
-  run. Its tile runs in place are L21's, taken on the grounds that the tile and its
+* Release 1.1's ECO runs (E2 to E7) were built and signed off in L21's build folder;
+  E7 passed its release run there. Run E8, one ``make signoff`` from an empty
+  ``build/`` that rebuilds release 1.0 and then the ECO, had not ended when these notes
+  were written. Its tile runs in place are L21's, taken on the grounds that the tile and its
   stimulus are unchanged, without a tile run on the patched bench.
 * L20's build was made stage by stage in a folder of its own, from a copy of L15's
   build up to the top's route. Run L21, one uninterrupted ``make signoff`` from an

@@ -442,7 +442,7 @@ lines, the diagnosis and the fix of each deciding run.
      - ``enc_lane/eco_sum_enable.rst``
    * - E7
      - ``enc_lane_sum_enable``: as E6, with the clock nets over new cells routed again and obstructions beside the kept clock wires on M4 to M7 while routing
-     - sign-off PASS (record run, 30 checks; 531 nets routed again against 688); every own check passes (clock insertion 590.6 ps, flat hold +7.4 ps); release run not run
+     - sign-off PASS (record run, 30 checks; 531 nets routed again against 688); every own check passes (clock insertion 590.6 ps, flat hold +7.4 ps); release run PASS (31 checks, ``release_1.1.rst``), make handoff PASS
      - +12.0 (sign-off)
      - 0
      - +7.4 (FF, sign-off)

@@ -527,21 +527,23 @@ After E2, the write-back of the kept nets' guides was taken out of ``route.tcl``
 wires as E2's (``scripts/net_changes.py`` on the two DEFs: 0 nets differ; only the order
 of segments within some nets differs), so E2's sign-off and own checks stand for it.
 
+Release run of E7
+-----------------
+
+``signoff run signoff/enc_lane_sum_enable.toml --release -j 8`` at commit ``5c3ff90``
+(E7's inputs; the commits after ``4292041`` change only documents) gave SIGNOFF PASS,
+31 checks, frozen, goals, levels and record included, every figure equal to E7's record
+run; ``make handoff`` on E7's build then gave HANDOFF PASS with 22 files, the top's LEF
+byte for byte release 1.0's. Release 1.1 is therefore commit ``5c3ff90``; its release
+record is ``runs/release_1.1.rst``.
+
 What is open
 ------------
 
-* Release 1.1 is not made. E7's record run gives SIGNOFF PASS, but its release run
-  (``signoff run --release``, about 45 min) was not run. E2, the last form with a complete sign-off, leaves the goal on nets
-  routed again at 696 against at most 688. E4 meets that goal (516) and misses hold at
-  FF by 3.8 ps on five APB scan inputs. E6 meets slack (hold +0.9 ps at FF) and the goal
-  (519 nets), but fails routing and LVS on three shorts of
-  kept clock wires and the clock insertion check by less than 0.1 ps (595.0 ps).
-* E7 (``4292041``, the form that ``make`` now builds): its release run and ``make
-  handoff`` on its build were not run. Next: both, then release 1.1's commit in the
-  README.
-* ``make signoff`` was not run from an empty ``build/`` with the ECO in it; every ECO
-  run here was built in L21's build folder, with release 1.0's stages up to date by
-  their content hashes.
+* Run E8, one ``make signoff`` from an empty ``build/`` on a clean clone of commit
+  ``5c3ff90`` that rebuilds release 1.0 and then the ECO, had not ended when this record
+  was written. Every ECO run above was built in L21's build folder, with release 1.0's
+  stages up to date by their content hashes.
 * The clock insertion margin at SS is thin at both releases (release 1.0: 2.9 ps). Any
   new wire on a track beside the clock trunk above the middle channel moves every
   register after it (E6: 2.4 ps from ``clk_trunk_4_net``); E7's halos keep new wires

@@ -26,7 +26,7 @@ missed by one grid cell (written down in the record).
 `make handoff-1.0` collects the views of T11 and L20 (HANDOFF PASS, 22 files, as
 `make handoff` on L21), and `doc/integration.rst` lists them with their runs. `make
 handoff` collects release 1.1, the tile and the ECO's top as last built (HANDOFF PASS,
-22 files, on E2's build; not run on E6 or E7).
+22 files, on E7's build at commit `5c3ff90`).
 
 Figures come from runs T11 and L20, built on this machine, and were made again by run
 L21: one uninterrupted `make signoff` from an empty `build/` on a clean clone of commit
@@ -51,19 +51,23 @@ changes are patches in `eco/` that make applies to a copy of the tree, and
 `flow/enc_lane_sum_enable/` adds the cells to a copy of L20's database, with every
 release 1.0 cell locked, and routes it. The tile is T11 as released.
 
-**Release 1.1 is not made yet.** Its ECO has been run seven times (record
-`runs/enc_lane/eco_sum_enable.rst`). The form that `make` now builds (run E7, inputs of
-commit `4292041`) adds 127 cells, moves none of release 1.0's, routes only the nets on
+**Release 1.1 is commit `5c3ff90`**: run E7 (inputs of commit `4292041`; the commits
+since change only documents) gives SIGNOFF PASS in its release run (`signoff run
+--release` on the ECO's configuration, 31 checks) and in its record run, and `make
+handoff` on its build passes (22 files, the top's LEF byte for byte release 1.0's);
+`runs/release_1.1.rst` keeps the release run's verdicts and what it left unchecked.
+Its ECO has been run seven times (record `runs/enc_lane/eco_sum_enable.rst`). The form
+that `make` builds adds 127 cells, moves none of release 1.0's, routes only the nets on
 new cells or with M2 wiring over them and holds every other wire of release 1.0 FIXED in
 the detailed router, with obstructions beside the kept clock wires. On E7 every own check
 passes: flat timing (setup +12.0 ps at SS, hold +7.4 ps at FF), the latest `clk_core`
 insertion at SS 590.6 ps (limit 595, release 1.0 592.1 ps) with 80.0 ps of spread, scan,
-four-state, gating, power, Liberty and floorplan. Its record sign-off gives **SIGNOFF
-PASS** (30 checks: setup +12.0 ps at SS, hold +7.4 ps at FF, IR 1.32% / 1.40% at full
-load, 264.9 mW, the frozen check, and every goal: 531 nets routed again against at most
-688, 127 cells added, 11 resized, none moved; figures in `runs/signoff.csv`). Its release
-run (`--release`) and `make handoff` on its build were not run yet, so release 1.1 is
-not made.
+four-state, gating, power, Liberty and floorplan. Sign-off reads setup +12.0 ps at SS,
+hold +7.4 ps at FF, IR 1.32% / 1.40% at full load, 264.9 mW, the frozen check, and every
+goal: 531 nets routed again against at most 688, 127 cells added, 11 resized, none
+moved (figures in `runs/signoff.csv`). E7 was built and signed off stage by stage in
+L21's build folder; one `make signoff` from an empty `build/` that rebuilds release 1.0
+and then the ECO (run E8) is written up under "What is open".
 The runs before it: E2 (inputs of `077d87f`) passed 29 sign-off checks and every own
 check, with one open goal, 696 nets routed again against at most 688, so its release run
 failed. E4 met that goal (516 nets) and
@@ -86,7 +90,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 
 ## Targets
 
-| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E7; not released) |
+| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E7; commit `5c3ff90`) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 (patched bench) |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -96,7 +100,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11, L21 | T11 as released |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | T11, L21 | T11 as released |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | T11-IR | T11 as released |
-| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | PASS (E7 record run, 30 checks; 531 nets routed again against at most 688); release run not run |
+| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | PASS (E7 record run, 30 checks; 531 nets routed again against at most 688), release run PASS (E7, 31 checks) |
 | top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +12.0 ps SS / +7.4 ps FF |
 | flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +12.0 ps SS, hold +7.4 ps FF |
 | top die area | at most 138,609 um2 | 138,608.1 um2 | L20, L21 | 138,608.1 um2 (outline frozen) |
@@ -114,6 +118,22 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 | Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF at both levels | T11, L20, L21 | pass at SS, TT and FF |
 | coverage | 90% lines and branches | 100% / 100% at both levels | `make coverage` | 100% / 100% (patched lane) |
 | mutants | 26 of 30, 14 of 20 control | tile 30/30, 20/20; lane 30/30, 20/20 | `make mutants` | lane 30/30, 20/20 (patched) |
+
+## What is open
+
+- Run E8, one `make signoff` from an empty `build/` on a clean clone of commit
+  `5c3ff90` that rebuilds release 1.0 and then the ECO of release 1.1, was started on
+  this machine and has not ended; until it does, release 1.1's figures rest on E7, built
+  stage by stage in L21's build folder.
+- The five hold buffers of the ECO are placed before named APB scan inputs (from the
+  timing of E4 and E5), not chosen by a timing query in the ECO stage.
+- The ECO's obstructions beside kept clock wires cover M4 to M7; coupling on M2 and M3
+  beside them is not prevented.
+- The tile's 48 power runs in place are L21's, taken for release 1.1 since the tile and
+  its stimulus are unchanged; no tile run on the patched bench was made.
+- Margins: clock insertion at SS 4.4 ps under its limit (590.6 against 595 ps), hold at
+  FF +7.4 ps; two channel nets of release 1.0 read 305 and 299 ps of slew at SS against
+  320 ps (record of the top).
 
 ## Use
 

@@ -677,10 +677,13 @@ What was not run or checked
 ---------------------------
 
 * Release 1.1's ECO runs (E2 to E7) were built and signed off in L21's build folder;
-  E7 passed its release run there. Run E8, one ``make signoff`` from an empty
-  ``build/`` that rebuilds release 1.0 and then the ECO, had not ended when these notes
-  were written. Its tile runs in place are L21's, taken on the grounds that the tile and its
-  stimulus are unchanged, without a tile run on the patched bench.
+  E7 passed its release run there. Run E8, one uninterrupted ``make signoff`` from an
+  empty ``build/`` on a clean clone of commit ``be3e4f5``, rebuilt release 1.0 and then
+  the ECO (4 h 54.1 min, exit status 0) with SIGNOFF PASS at both levels and for the ECO's
+  configuration and every own check passing, with E7's figures; no release run was
+  made on E8's build. The tile runs in place of the ECO's power check are made on
+  release 1.0's top and bench, taken on the grounds that the tile and its stimulus are
+  unchanged, without a tile run on the patched bench.
 * L20's build was made stage by stage in a folder of its own, from a copy of L15's
   build up to the top's route. Run L21, one uninterrupted ``make signoff`` from an
   empty ``build/`` on the release inputs, made the same final netlists, views and GDS

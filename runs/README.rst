@@ -450,3 +450,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, 127 cells added
      - ``enc_lane/eco_sum_enable.rst``
+   * - E8
+     - one ``make signoff`` from an empty ``build/`` on release 1.1's inputs (commit ``be3e4f5``): release 1.0's tile and top, then the ECO, 4 h 54.1 min
+     - sign-off PASS for ``enc_tile`` (27 checks), ``enc_lane`` (29) and ``enc_lane_sum_enable`` (30; 531 nets routed again); every own check of both releases passes; figures equal E7's and L21's
+     - +12.0 (sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2, 127 cells added
+     - ``enc_lane/eco_sum_enable.rst``

@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 is commit ``d4c24da``: the tile of run T11 and the top of run L20 (see
 ``runs/README.rst`` and ``runs/enc_lane/closure_941ps.rst``), each judged by
 ``signoff run --release``, which applies the release bars and allows nothing open.
-Both runs ran on 2026-12-25 on this machine, in L20's build folder.
+Both runs ran on 2026-12-25, in L20's build folder.
 
 Tile, ``enc_tile``
 ------------------

@@ -6,14 +6,15 @@ an all-layer ECO on L20's routed top (run E7, built from the inputs of commit
 ``4292041``; the commits between them change only documents and the run record). The
 tile is T11 as released in 1.0. The ECO's configuration was judged by
 ``signoff run --release``, which applies the release bars and allows nothing open. The
-run ran on 2026-12-26 on this machine, in L21's build folder, where E7 was built.
+run ran on 2026-12-26, in L21's build folder, where E7 was built.
 
 Top, ``enc_lane`` (ECO configuration)
 -------------------------------------
 
 ``signoff run signoff/enc_lane_sum_enable.toml --release -j 8 --out build/signoff/enc_lane_sum_enable_release``,
 started 14:36 at commit ``5c3ff90``, report written 15:15 (39 minutes, beside the first
-stages of the from-empty build E8)::
+stages of an earlier start of the from-empty build E8, which that machine's shutdown
+ended; E8 ran again in full on a new machine, record of the ECO, "Run E8")::
 
     SIGNOFF PASS enc_lane_sum_enable: 31 passed; not applicable: antenna, rebuilt, faults
     figures: bench_msym_per_s=1062.7 bench_residual_first=90.27 bench_residual_last=5.14 synth_cells=8544 die_area_um2=1.3861e+05 core_area_um2=1.38e+05 cell_area_um2=1967.6 wire_length_um=2.3843e+05 power_mw=264.88 period_ns=0.941 setup_slack_ns=0.012047 hold_slack_ns=0.007406 timed_endpoints=11468 exceptions=14 excepted_endpoints=656 max_delays_ns=10.941

@@ -247,7 +247,7 @@ above).
 Results of E6 and E7
 --------------------
 
-Runs E6 and E7 are each one ``make sum-enable-views`` on this machine on 2026-12-26 in
+Runs E6 and E7 are each one ``make sum-enable-views`` on 2026-12-26 in
 L21's build folder, from the inputs of commits ``94b8699`` and ``4292041``, on release
 1.0's final top (L20's, rebuilt by L21).
 
@@ -377,7 +377,7 @@ passed, as its TT and FF runs, which started after the views, had.
 Results of E2
 -------------
 
-Run E2 is one ``make sum-enable-views`` on this machine on 2026-12-26 in L21's build
+Run E2 is one ``make sum-enable-views`` on 2026-12-26 in L21's build
 folder, from the inputs of commit ``077d87f``, from release 1.0's final top (L20's,
 rebuilt by L21), followed by the sign-off of ``signoff/enc_lane_sum_enable.toml`` with
 ``--record``, its release run, and the ECO's own checks. The ECO stage took 1,898 s, the
@@ -537,18 +537,106 @@ run; ``make handoff`` on E7's build then gave HANDOFF PASS with 22 files, the to
 byte for byte release 1.0's. Release 1.1 is therefore commit ``5c3ff90``; its release
 record is ``runs/release_1.1.rst``.
 
+Run E8: one ``make signoff`` from an empty ``build/``
+-----------------------------------------------------
+
+E8 is one uninterrupted ``make signoff`` (no ``--record``) on a fresh clone of commit
+``be3e4f5``, with ``build/`` an empty folder, started 19:29:56 on 2026-12-26 and ended
+00:24:05 on 2026-12-27 with exit status 0 (4 h 54.1 min). Its design inputs are those of release 1.1
+(``5c3ff90``; the commit after it changes only documents). It rebuilds release 1.0 (the
+tile, its 48 power runs in place, the top) and then the ECO on the top's final
+database, and signs off all three. Every stage hashes its inputs and the thread counts
+are pinned.
+
+==============================  ===================  ==========================================
+part                            time                 result
+==============================  ===================  ==========================================
+tile, synthesis to views        19:30 to 20:09       route 1,044 s, ECO 556 s
+tile sign-off                   20:09 to 20:14       SIGNOFF PASS, 27 checks; ``record``: 14 of
+                                                     14 figures equal to T11's
+tile power runs in place        20:09 to 22:47       48 of 48; disabled tiles' multiplier
+                                                     inputs do not toggle
+top, synthesis to views         20:14 to 22:10       route 3,076 s, ECO 2,999 s
+top sign-off (4 jobs)           22:10 to 23:17       SIGNOFF PASS, 29 checks; ``record``: 18 of
+                                                     18 figures equal to L20's
+ECO, synthesis to views         22:10 to 23:02       ECO stage 2,563 s, timing 38 s, final
+                                                     117 s, views 366 s
+ECO sign-off (8 jobs)           23:17 to 23:54       SIGNOFF PASS, 30 checks, frozen and 7
+                                                     goals; ``record``: 18 of 18 equal to E7's
+own checks of release 1.0       23:17 to 23:53       all pass (figures below)
+own checks of the ECO           23:54 to 00:24       all pass (figures below)
+==============================  ===================  ==========================================
+
+The detailed routers repeated their earlier counts round by round: the top's route
+6,645, 1,440, 1,070, 107, 33, 33, 0 (as L13 and L21), the top's ECO 7,396, 1,067, 840,
+42, 2, 2, 0 (as L20 and L21), and the SUM_ENABLE ECO 3,358, 189, 112, 10, 3, 3, 0 (as
+E7). The build folder of E7 (L21's) was on a machine that has since been replaced, so
+E8's files could not be compared with E7's byte for byte; the comparison is by the
+figures of the sign-off reports and the own checks, all equal to E7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E8
+     - earlier run with the same figure
+   * - tile sign-off: setup SS / hold FF, power at full load
+     - +11.7 / +7.4 ps, 15.83 mW
+     - T11 (``runs/signoff.csv``)
+   * - top sign-off: setup SS / hold FF, power, IR worst rail
+     - +12.9 / +4.4 ps, 264.87 mW, 1.40%
+     - L21, L21-IR
+   * - ECO sign-off: setup SS / hold FF, power, IR worst rail
+     - +12.0 / +7.4 ps, 264.88 mW, 1.40%
+     - E7
+   * - ECO frozen check and goals: cells added / removed / resized / moved, nets
+       routed again
+     - 127 / 0 / 11 / 0, 531 (every goal met)
+     - E7
+   * - flat timing, release 1.0: SS setup / hold, FF hold
+     - +12.9 / +30.2 / +4.4 ps
+     - L20, L21
+   * - flat timing, ECO: SS setup / hold, FF hold
+     - +12.0 / +28.2 / +7.4 ps
+     - E7
+   * - ``clk_core`` insertion at SS, release 1.0 / ECO (limit 595 ps)
+     - 511.0 to 592.1 ps, spread 81.0 / 510.6 to 590.6 ps, spread 80.0
+     - L21 / E7
+   * - scan shift
+     - tile 8 chains, 472 shifts; top 9 chains, 7,488 shifts; ECO 9 chains, 7,488 shifts
+     - T11, L21 / E7
+   * - gated flops, SLVT cells (release 1.0 and ECO)
+     - 96.7%, 0.3% over both levels (tile alone 96.8%, 0.2%)
+     - L21, E7
+   * - power workloads (release 1.0 and ECO)
+     - idle 4.0%, partial 16.2% of full load; 48 of 48 tile runs; no toggle on
+       the multiplier inputs of tiles 8 to 15
+     - L21, E7
+   * - four-state reset, Liberty comparison at SS, TT and FF, floorplan rules
+     - pass at both levels and on the ECO
+     - L21, E7
+
+``make handoff`` on E8's build (00:25) gives HANDOFF PASS with 22 files, the top's LEF
+byte for byte that of release 1.0 as E8 rebuilt it.
+
+An earlier start of E8, on a clean clone of ``5c3ff90`` on the machine before, ran from
+14:36 that day until that machine was shut down at about 19:00, with the ECO's sign-off
+and the own checks still running. Up to there its tile, top and ECO final netlists,
+views (LEF, Liberty at three corners, netlist, SDC) and the ECO's final DEF were byte for
+byte those of L21 and E7 (SPEF views differing only in their date line, GDS equal by
+``strmcmp -s``), and its tile and top sign-off passed (27 and 29 checks).
+
 What is open
 ------------
 
-* Run E8, one ``make signoff`` from an empty ``build/`` on a clean clone of commit
-  ``5c3ff90`` that rebuilds release 1.0 and then the ECO, had not ended when this record
-  was written. Every ECO run above was built in L21's build folder, with release 1.0's
-  stages up to date by their content hashes.
+* No release run was made on E8's build; release 1.1's release run is E7's, in L21's
+  build folder, and E8's sign-off figures equal it.
 * The clock insertion margin at SS is thin at both releases (release 1.0: 2.9 ps). Any
   new wire on a track beside the clock trunk above the middle channel moves every
   register after it (E6: 2.4 ps from ``clk_trunk_4_net``); E7's halos keep new wires
   off those tracks on M4 to M7, not on M2 and M3.
 * The five hold buffers are placed by the registers' names, chosen from the timing of
   runs E4 and E5, not by a timing query in the ECO stage.
-* The 48 tile runs in place of the power check are L21's, taken on the grounds that the
-  tile and its stimulus are unchanged, without a tile run on the patched bench.
+* The 48 tile runs in place of the power check are made on release 1.0's top and bench
+  (L21's, and E8's own), taken on the grounds that the tile and its stimulus are
+  unchanged, without a tile run on the patched bench.

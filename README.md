@@ -26,9 +26,9 @@ missed by one grid cell (written down in the record).
 `make handoff-1.0` collects the views of T11 and L20 (HANDOFF PASS, 22 files, as
 `make handoff` on L21), and `doc/integration.rst` lists them with their runs. `make
 handoff` collects release 1.1, the tile and the ECO's top as last built (HANDOFF PASS,
-22 files, on E7's build at commit `5c3ff90`).
+22 files, on E7's build at commit `5c3ff90` and on E8's at `be3e4f5`).
 
-Figures come from runs T11 and L20, built on this machine, and were made again by run
+Figures come from runs T11 and L20, built on a machine of the same kind (15 cores, 48 GiB), and were made again by run
 L21: one uninterrupted `make signoff` from an empty `build/` on a clean clone of commit
 `1a2494a` (4 h 13.5 min, exit status 0), whose design inputs are those of release 1.0.
 L21 gave SIGNOFF PASS at both levels and passed every own check, and its final netlists,
@@ -66,8 +66,11 @@ four-state, gating, power, Liberty and floorplan. Sign-off reads setup +12.0 ps 
 hold +7.4 ps at FF, IR 1.32% / 1.40% at full load, 264.9 mW, the frozen check, and every
 goal: 531 nets routed again against at most 688, 127 cells added, 11 resized, none
 moved (figures in `runs/signoff.csv`). E7 was built and signed off stage by stage in
-L21's build folder; one `make signoff` from an empty `build/` that rebuilds release 1.0
-and then the ECO (run E8) is written up under "What is open".
+L21's build folder. Run E8, one uninterrupted `make signoff` from an empty `build/` on a
+clean clone of commit `be3e4f5` (release 1.1's inputs), rebuilt release 1.0 and then the
+ECO in 4 h 54.1 min with exit status 0: SIGNOFF PASS for `enc_tile`, `enc_lane` and the ECO's
+configuration, and every own check of both releases passing, with E7's figures (record
+of the ECO, "Run E8").
 The runs before it: E2 (inputs of `077d87f`) passed 29 sign-off checks and every own
 check, with one open goal, 696 nets routed again against at most 688, so its release run
 failed. E4 met that goal (516 nets) and
@@ -90,7 +93,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 
 ## Targets
 
-| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E7; commit `5c3ff90`) |
+| target | limit | release 1.0 (T11, L20) | run | release 1.1 (T11, E7; commit `5c3ff90`; rebuilt by E8) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 (patched bench) |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -100,7 +103,7 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | T11, L21 | T11 as released |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | T11, L21 | T11 as released |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | T11-IR | T11 as released |
-| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | PASS (E7 record run, 30 checks; 531 nets routed again against at most 688), release run PASS (E7, 31 checks) |
+| top sign-off | SIGNOFF PASS | PASS (L20, L21, L21-IR), release run PASS (L20) | L20, L21, L21-IR | PASS (E7 record run, 30 checks; 531 nets routed again against at most 688), release run PASS (E7, 31 checks); E8 PASS from an empty `build/` |
 | top setup / hold (tile views) | 0 / 0 | +12.9 ps SS / +4.4 ps FF | L20, L21 | +12.0 ps SS / +7.4 ps FF |
 | flat timing of both levels | 0 / 0 | setup +12.9 ps SS, hold +4.4 ps FF | L20, L21 | setup +12.0 ps SS, hold +7.4 ps FF |
 | top die area | at most 138,609 um2 | 138,608.1 um2 | L20, L21 | 138,608.1 um2 (outline frozen) |
@@ -121,16 +124,15 @@ of placement on its earlier outline of 55.512 x 124.200 um.
 
 ## What is open
 
-- Run E8, one `make signoff` from an empty `build/` on a clean clone of commit
-  `5c3ff90` that rebuilds release 1.0 and then the ECO of release 1.1, was started on
-  this machine and has not ended; until it does, release 1.1's figures rest on E7, built
-  stage by stage in L21's build folder.
+- No release run (`signoff run --release`) was made on E8's build; release 1.1's release
+  run is E7's, in L21's build folder, and E8's sign-off figures equal it.
 - The five hold buffers of the ECO are placed before named APB scan inputs (from the
   timing of E4 and E5), not chosen by a timing query in the ECO stage.
 - The ECO's obstructions beside kept clock wires cover M4 to M7; coupling on M2 and M3
   beside them is not prevented.
-- The tile's 48 power runs in place are L21's, taken for release 1.1 since the tile and
-  its stimulus are unchanged; no tile run on the patched bench was made.
+- The tile's 48 power runs in place are made on release 1.0's top and bench (L21, and
+  again in E8) and taken for release 1.1, since the tile and its stimulus are unchanged;
+  no tile run on the patched bench was made.
 - Margins: clock insertion at SS 4.4 ps under its limit (590.6 against 595 ps), hold at
   FF +7.4 ps; two channel nets of release 1.0 read 305 and 299 ps of slew at SS against
   320 ps (record of the top).

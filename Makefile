@@ -30,8 +30,14 @@ coverage:
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only coverage --out build/signoff/coverage_enc_tile
 	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --only coverage --out build/signoff/coverage_enc_lane
 
-mutants:
+mutants: mutants-tile mutants-lane
+
+.PHONY: mutants-tile mutants-lane
+
+mutants-tile:
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_tile
+
+mutants-lane:
 	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) --only mutants --out build/signoff/mutants_enc_lane
 
 # own checks
@@ -67,28 +73,22 @@ floorplan-check:
 
 -include flow/enc_tile.mk
 -include flow/enc_lane.mk
--include flow/enc_lane_sum_enable.mk
 
-ci: model-test bench coverage fourstate tile-ci lane-ci gating sum-enable-bench sum-enable-coverage ci-mutants
+ci: model-test bench coverage fourstate tile-ci lane-ci gating ci-mutants
 
-# The mutant runs of release 1.0's levels and of the patched lane take most of CI's time
-# (420 s and 372 s one after the other at eight jobs), so CI runs them side by side.
+# The mutant runs of the two levels take most of CI's time, so CI runs them side by side.
 CI_MUTANT_JOBS ?= 7
 ci-mutants:
-	$(MAKE) --no-print-directory -j 2 -O mutants sum-enable-mutants JOBS=$(CI_MUTANT_JOBS)
+	$(MAKE) --no-print-directory -j 2 -O mutants-tile mutants-lane JOBS=$(CI_MUTANT_JOBS)
 
-# every level from a clean checkout to GDS, release 1.0 and then the ECO of release 1.1,
-# then sign-off and the own checks
+# every level from a clean checkout to GDS, then sign-off and the own checks
 # own checks on the signed-off databases, four at a time
 OWN_CHECKS = fourstate scan gating flat-timing clock-skew power-workloads liberty-check floorplan-check
 SIGNOFF_FLAGS ?=
 
 # The 48 tile power runs in place need only the routed tile and the lane's RTL bench,
 # so they run beside the top's build (two at a time) and the own checks then reuse them.
-# The top's sign-off runs beside the ECO's build, which reads only release 1.0's final
-# database, with four jobs beside the ECO's routing threads.
 EARLY_POWER_JOBS ?= 2
-LANE_SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) tile-views
@@ -97,18 +97,10 @@ signoff:
 	$(MAKE) power-workloads-tiles POWER_JOBS=$(EARLY_POWER_JOBS) > build/signoff/power_tiles_early.log 2>&1 & early=$$!; \
 	$(SIGNOFF) run signoff/enc_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_tile_record || status=1; \
 	$(MAKE) lane-views || { wait $$early; exit 1; }; \
-	$(SIGNOFF) run signoff/enc_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full \
-		> build/signoff/enc_lane_signoff.log 2>&1 & lane=$$!; \
-	$(MAKE) sum-enable-views || { wait $$early; wait $$lane; exit 1; }; \
-	wait $$lane || status=1; \
-	tail -n 3 build/signoff/enc_lane_signoff.log; \
-	$(MAKE) sum-enable-signoff > build/signoff/sum_enable_signoff.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/enc_lane.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/enc_lane_full || status=1; \
 	wait $$early || { echo "tile power runs in place failed, log in build/signoff/power_tiles_early.log"; status=1; }; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) \
 		TILE_NETLIST=build/enc_tile/results/6_final.v LANE_NETLIST=build/enc_lane/results/6_final.v || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff/sum_enable_signoff.log; \
-	$(MAKE) sum-enable-checks || status=1; \
 	exit $$status
 
 clean:
@@ -135,14 +127,10 @@ power-workloads-tiles:
 	bash scripts/power_workloads.sh --tiles-only --reuse --jobs $(POWER_JOBS)
 
 # hand-off set of both levels, from what the views stages left
-.PHONY: handoff handoff-1.0
+.PHONY: handoff
 
-# release 1.1 is the tile and the ECO's top, release 1.0 the tile and its own top
 handoff:
-	bash scripts/handoff.sh --lane-build build/enc_lane_sum_enable --out build/handoff
-
-handoff-1.0:
-	bash scripts/handoff.sh --out build/handoff_1.0
+	bash scripts/handoff.sh --out build/handoff
 
 # Liberty views against each level's own timing, from sign-off's netlists and parasitics
 .PHONY: liberty-check

@@ -307,8 +307,8 @@ class Lane:
         self.psel = self.penable = self.pwrite = 0
         self.paddr = self.pwdata = 0
 
-        # register file
-        self.prs1, self.prs2, self.pready = bit(), bit(), bit()
+        # register file; prs1 and prs2 are the reset synchronizer, prst the registered reset
+        self.prs1, self.prs2, self.prst = bit(), bit(), bit()
         self.regs = dict(enable=word(16), first=word(16), pair=word(32), step=int(rng.integers(0, STEP_MAX + 1)),
                          delay=word(6), freeze=bit())
         self.apply_request, self.coef_request, self.coef_error = bit(), bit(), bit()
@@ -436,7 +436,7 @@ class Lane:
             self.reset_image()
             self.apply_seen = self.apply_ack = 0
             self.cmd_seen = self.cmd_ack = self.cmd_phase = self.cmd_valid = 0
-            self.core_rdata = 0
+            # the read data have no reset: they load only when a read completes
         else:
             if apply_s and self.apply_seen and not self.apply_ack:
                 self.image = dict(pclk["regs"])
@@ -522,6 +522,13 @@ class Lane:
             return not ready or bool(data & 1 and self.busy())
         return True
 
+    @property
+    def pready(self):
+        # low from the fall of presetn, which sets the synchronizer at once, until the
+        # registered reset falls
+        reset_async = self.prs2 or not self.presetn
+        return int(not (self.prst or reset_async))
+
     def apb_outputs(self):
         if not (self.psel and self.penable):
             return 0, self.pready, 0
@@ -536,7 +543,9 @@ class Lane:
     def pclk_edge(self, core):
         if not self.presetn:
             self.prs1 = self.prs2 = 1
-        in_reset = self.prs2
+        in_reset = self.prst
+        # the requests rise only on a transfer that the master sees complete
+        request_ok = not self.prs2
         ready = self.ready_sync[1]
         apply_ack = self.apply_ack_sync[1]
         cmd_ack = self.cmd_ack_sync[1]
@@ -547,9 +556,9 @@ class Lane:
             self.coef_tile = self.coef_tap = self.coef_wdata = self.coef_write = 0
             self.coef_rdata = 0
             self.ready_seen = self.ready_last = 0
-            self.pready = 0
         else:
-            completing = self.psel and self.penable and self.pready
+            # the register file takes a transfer on the registered reset alone
+            completing = self.psel and self.penable
             offset = self.paddr & 0xFFC
             data = self.pwdata
             failed = completing and self.pwrite and self.write_error(offset, data)
@@ -590,22 +599,22 @@ class Lane:
                 elif offset == REG_SUM_ENABLE:
                     regs["sum_enable"] = data & 0xFFFF
                 elif offset == REG_APPLY and data & 1:
-                    apply_request = 1
+                    apply_request = apply_request or request_ok
                 elif offset == REG_COEF_ADDR:
                     self.coef_tile = data & 0xF
                     self.coef_tap = (data >> 8) & 0x3F
                 elif offset == REG_COEF_WDATA:
                     self.coef_wdata = data & 0x3FFFF
                 elif offset == REG_COEF_CMD and data & 1:
-                    coef_request = 1
+                    coef_request = coef_request or request_ok
                     self.coef_write = (data >> 1) & 1
                     self.coef_error = 0
             self.apply_request, self.coef_request = apply_request, coef_request
-            self.pready = 1
 
         self.ready_sync = [core["ready"], self.ready_sync[0]]
         self.apply_ack_sync = [core["apply_ack"], self.apply_ack_sync[0]]
         self.cmd_ack_sync = [core["cmd_ack"], self.cmd_ack_sync[0]]
+        self.prst = self.prs2
         if self.presetn:
             self.prs2, self.prs1 = self.prs1, 0
 
@@ -674,11 +683,6 @@ class LaneRun:
         if not lane.presetn and self.apb_reset_seen is None:
             self.apb_reset_seen = m
         check = self.apb_reset_seen is not None and m >= self.apb_reset_seen + 1
-
-        # the response of an access phase that meets the assertion of presetn is open
-        falling = not lane.presetn and self.apb_rows and self.apb_rows[-1][0]["presetn"]
-        if falling and lane.psel and lane.penable:
-            check = False
         prdata, pready, pslverr = lane.apb_outputs()
         self.apb_rows.append((dict(inputs), prdata, pready, pslverr, check))
 

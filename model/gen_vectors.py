@@ -56,6 +56,7 @@ class Apb:
         self.op = None
         self.stage = None
         self.left = 0
+        self.reset_left = 0
         self.last = dict(presetn=1, psel=0, penable=0, pwrite=0, paddr=0, pwdata=0)
         self.done = False
         self.row = 0
@@ -75,6 +76,13 @@ class Apb:
     def __call__(self, m, run):
         self.row = m
         if self.stage == "access":
+            # a transfer flagged "reset" holds presetn low for APB_RESET_ROWS rows from
+            # its access phase; the master is not reset and keeps the transfer until
+            # PREADY is high
+            if self.reset_left:
+                self.reset_left -= 1
+                self.last.update(presetn=int(self.reset_left == 0))
+                return dict(self.last)
             _, prdata, pready, pslverr, _ = run.apb_rows[m - 1]
             if not pready:
                 return dict(self.last)
@@ -84,6 +92,7 @@ class Apb:
             self.last.update(penable=1)
             if self.op[-1] == "reset":
                 self.last.update(presetn=0)
+                self.reset_left = APB_RESET_ROWS
             return dict(self.last)
         while True:
             kind = self.op[0]
@@ -546,13 +555,13 @@ class ResetApb(Scenario):
         return self.traffic.row(n, run)
 
     def pulse(self, cycle, address, data, first_access):
-        # cycle -1 asserts presetn in the access phase of the request write
+        # cycle -1 asserts presetn in the access phase of the request write, which then
+        # waits and completes once the register file has left reset
         note = lambda m, run: self.notes.append("presetn low from apb row %d, pclk cycle %d: %s"
                                                 % (m, cycle, handshake_state(run.lane))) or True
         if cycle < 0:
             yield from wait(note)
             yield ("write", address, data, "reset")
-            yield ("reset", APB_RESET_ROWS - 1)
         else:
             yield from write(address, data, 0)
             yield from idle(cycle)
@@ -586,7 +595,7 @@ class ResetApb(Scenario):
 
 
 class ResetBoth(Scenario):
-    rows = 19700
+    rows = 20500
     first_accesses = [("write", REG_TILE_ENABLE, 0xFFFF), ("read", REG_STATUS), ("write", REG_APPLY, 1),
                       ("read", REG_COEF_CMD)]
 
@@ -623,7 +632,6 @@ class ResetBoth(Scenario):
         self.notes.append("both, pclk cycle %d, clk_core row %d of the cycle, first access %s" % (cycle, slot, op[0]))
         if cycle < 0:
             yield ("write", address, data, "reset")
-            yield ("reset", APB_RESET_ROWS - 1)
         else:
             yield from write(address, data, 0)
             yield from idle(cycle)
@@ -1201,6 +1209,148 @@ class ResetApbSum(ResetApb):
         yield from idle(10)
 
 
+class ResetApbAccess(Scenario):
+    # presetn falls in the access phase of each kind of transfer. PREADY is low from that
+    # edge, so the transfer waits and completes once the register file has left reset,
+    # and then acts on the reset values; no request rises at the edge that it met.
+    rows = 3000
+    programmed = dict(DEFAULT_MAP, step=3, delay=10, freeze=1, sum_enable=0x7FFF)
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.traffic = Traffic(seed, d_ext=3)
+
+    def traffic_row(self, n, run):
+        return self.traffic.row(n, run)
+
+    def met(self, op, label):
+        # the transfer whose access phase meets presetn, then the register file's reset
+        # values that it must read afterwards (LOOP_DELAY and STEP were programmed)
+        prdata, pslverr = yield op
+        self.notes.append("%s met by presetn: prdata %08x pslverr %d" % (label, prdata, pslverr))
+        if pslverr:
+            raise AssertionError("%s met by presetn ended with PSLVERR" % label)
+        yield from expect(REG_LOOP_DELAY, 0)
+        yield from expect(REG_STEP, 0)
+        return prdata
+
+    def script(self):
+        yield from start()
+        yield from configure(self.programmed)
+        self.go = True
+        yield from idle(6)
+
+        # a register write lands after the reset
+        yield from self.met(("write", REG_TILE_ENABLE, 0x00FF, "reset"), "TILE_ENABLE write")
+        yield from expect(REG_TILE_ENABLE, 0x00FF)
+        yield from configure(self.programmed)
+
+        # APPLY: no request at the edge that it met; the apply after the reset loads the
+        # reset values, so SUM_ENABLE's programmed value never reaches the core
+        yield from self.met(("write", REG_APPLY, 1, "reset"), "APPLY write")
+        yield from poll(REG_APPLY, 1, 0)
+        yield from expect(REG_SUM_ENABLE, RESET_SUM_ENABLE)
+        yield from idle(20)
+        yield from configure(self.programmed)
+
+        # a coefficient write command: after the reset COEF_ADDR and COEF_WDATA hold their
+        # reset values, so it writes 0 into tile 0 tap 0
+        yield from coef_command(0, 0, 0x155)
+        yield from coef_command(3, 9, 0x2AA)
+        yield from write(REG_COEF_ADDR, 3 | (9 << 8), 0)
+        yield from write(REG_COEF_WDATA, 0x3F00, 0)
+        yield from self.met(("write", REG_COEF_CMD, GO | WRITE, "reset"), "COEF_CMD write command")
+        yield from poll(REG_COEF_CMD, 1 << 8, 0)
+        value = yield from coef_command(0, 0)
+        if value != 0:
+            raise AssertionError("tile 0 tap 0 reads %d after the command that waited" % value)
+        value = yield from coef_command(3, 9)
+        if value != 0x2AA:
+            raise AssertionError("tile 3 tap 9 reads %d, written 0x2AA" % value)
+
+        # a coefficient read command: it reads tile 0 tap 0 after the reset
+        yield from coef_command(0, 0, 0x1234)
+        yield from coef_command(3, 9)
+        yield from write(REG_COEF_ADDR, 3 | (9 << 8), 0)
+        yield from self.met(("write", REG_COEF_CMD, GO, "reset"), "COEF_CMD read command")
+        yield from poll(REG_COEF_CMD, 1 << 8, 0)
+        yield from expect(REG_COEF_RDATA, 0x1234)
+
+        # reads
+        yield from configure(self.programmed)
+        data = yield from self.met(("read", REG_STATUS, "reset"), "STATUS read")
+        if data != 1:
+            raise AssertionError("STATUS read 0x%08x after presetn alone" % data)
+        yield from configure(self.programmed)
+        data = yield from self.met(("read", REG_SUM_ENABLE, "reset"), "SUM_ENABLE read")
+        if data != RESET_SUM_ENABLE:
+            raise AssertionError("SUM_ENABLE read 0x%08x after the reset" % data)
+        yield from idle(10)
+
+
+class ResetCoreRead(Scenario):
+    # A coefficient read met by rst_core_n at each clk_core edge from the acknowledge
+    # until the pclk side has taken it. FREEZE holds the coefficients; COEF_RDATA holds
+    # another tap's value before the command. Afterwards either ERROR is set and
+    # COEF_RDATA is unchanged, or the read completed with the tap's value.
+    rows = 14000
+    slots = 26
+    value = 84006
+    other = -79743
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.rng = np.random.default_rng(seed + 13)
+        self.slot = None
+        self.ack_row = None
+        self.released = 0
+
+    def core_row(self, n, run):
+        # the acknowledge rose at edge n - 1 when it reads 1 here for the first time
+        if self.slot is not None:
+            if self.ack_row is None and run.lane.cmd_ack:
+                self.ack_row = n - 1
+            if self.ack_row is not None and n - 1 - self.ack_row == self.slot:
+                self.core_reset.request(core_edge_time(n - 1, run.period) + INPUT_DELAY_PS)
+                self.notes.append("read, rst_core_n low from clk_core edge %d after the acknowledge, %s"
+                                  % (self.slot + 1, "pclk side took it" if not run.lane.coef_request
+                                     else "pclk side has not taken it"))
+                self.slot = None
+        return super().core_row(n, run)
+
+    def arm(self, slot):
+        def mark(m, run):
+            self.slot, self.ack_row = slot, None
+            self.released = len(self.core_reset.releases)
+            return True
+        return mark
+
+    def script(self):
+        yield from start()
+        yield from configure(dict(DEFAULT_MAP, freeze=1))
+        for slot in range(self.slots):
+            tile, tap = int(self.rng.integers(0, 16)), int(self.rng.integers(0, TAPS))
+            other_tile, other_tap = (tile + 1) % 16, (tap + 5) % TAPS
+            yield from coef_command(other_tile, other_tap, self.other)
+            if (yield from coef_command(other_tile, other_tap)) != self.other:
+                raise AssertionError("tile %d tap %d does not read back" % (other_tile, other_tap))
+            yield from coef_command(tile, tap, self.value)
+            yield from write(REG_COEF_ADDR, tile | (tap << 8), 0)
+            yield from wait(self.arm(slot))
+            yield from write(REG_COEF_CMD, GO, 0)
+            yield from wait(lambda m, run: len(self.core_reset.releases) > self.released)
+            yield from poll(REG_STATUS, 1, 1)
+            yield from poll(REG_APPLY, 1, 0)
+            status = yield from poll(REG_COEF_CMD, 1 << 8, 0)
+            data = to_signed((yield from read(REG_COEF_RDATA, 0)), 32)
+            error = (status >> 9) & 1
+            self.notes.append("    ERROR %d, COEF_RDATA %d" % (error, data))
+            if not ((error and data == self.other) or (not error and data == self.value)):
+                raise AssertionError("read met by rst_core_n %d edges after the acknowledge: ERROR %d, "
+                                     "COEF_RDATA %d" % (slot + 1, error, data))
+        yield from idle(10)
+
+
 def adapt_patterns():
     sparse = np.random.default_rng(404).random(20000) < 0.2
     return dict(full=lambda n: 1, gap=gap_pattern, sparse=lambda n: int(sparse[n]))
@@ -1226,6 +1376,8 @@ def top_scenarios():
         ("random_map_sum", lambda: RandomMapSum(114)),
         ("reset_core_sum", lambda: ResetCoreSum(115)),
         ("reset_apb_sum", lambda: ResetApbSum(116)),
+        ("reset_apb_access", lambda: ResetApbAccess(117)),
+        ("reset_core_read", lambda: ResetCoreRead(118)),
     ]
 
 

@@ -294,6 +294,33 @@ def test_presetn_keeps_the_core_image():
     assert run.lane.image["sum_enable"] == 0xDFFF
 
 
+def test_presetn_in_an_access_phase_holds_the_transfer():
+    # PREADY is low at the edge that the access phase meets, the APPLY write raises no
+    # request there, and it completes once the register file has left reset
+    def script():
+        yield from gen_vectors.start()
+        yield from gen_vectors.configure(dict(delay=9))
+        _, pslverr = yield ("write", REG_APPLY, 1, "reset")
+        assert pslverr == 0
+        yield from gen_vectors.expect(gen_vectors.REG_LOOP_DELAY, 0)
+        yield from gen_vectors.poll(REG_APPLY, 1, 0)
+    run = lane_run(700, quiet_after_reset, script())
+    rows = run.apb_rows
+    fall = next(m for m in range(1, len(rows)) if rows[m - 1][0]["presetn"] and not rows[m][0]["presetn"])
+    assert rows[fall][0]["psel"] and rows[fall][0]["penable"]
+    rise = next(m for m in range(fall, len(rows)) if rows[m][0]["presetn"])
+    assert [row[2] for row in rows[fall:rise + 4]] == [0] * (rise - fall + 3) + [1]
+    assert run.lane.image["delay"] == 0
+
+
+def test_core_reset_keeps_the_read_data():
+    lane = Lane(seed=5)
+    lane.core_rdata = 1234
+    lane.rtop = 1
+    lane.core_edge(lane.pclk_view())
+    assert lane.core_rdata == 1234
+
+
 def test_left_out_filter_runs_away_while_adapting():
     traffic = gen_vectors.Traffic(7, d_ext=3)
     values = []

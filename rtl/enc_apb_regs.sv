@@ -26,6 +26,7 @@ module enc_apb_regs #(
   output logic [3:0]  step,
   output logic [5:0]  loop_delay,
   output logic        freeze,
+  output logic [15:0] sum_enable,
   output logic        apply_req,
   input  logic        apply_ack,
 
@@ -52,10 +53,18 @@ module enc_apb_regs #(
   localparam logic [11:0] COEF_WDATA  = 12'h024;
   localparam logic [11:0] COEF_CMD    = 12'h028;
   localparam logic [11:0] COEF_RDATA  = 12'h02C;
+  localparam logic [11:0] SUM_ENABLE  = 12'h030;
 
   localparam logic [5:0]  TAP_LIMIT   = 6'(TAPS);
 
   // reset and synchronizers
+  // presetn sets the synchronizer at once and leaves it after two pclk edges. Its
+  // output is registered once, and every register and clock gate of the domain takes
+  // the registered reset, so they all enter reset at the same edge: apb_reset rises at
+  // the first pclk edge after presetn falls and the registers hold their reset values
+  // from the second. Only PREADY and the set terms of the two requests take the
+  // synchronizer's output directly (see the transfer below).
+  logic reset_async;
   logic apb_reset;
   logic apply_ack_sync;
   logic coef_ack_sync;
@@ -65,8 +74,12 @@ module enc_apb_regs #(
     .clk       (pclk),
     .reset_n   (presetn),
     .test_mode (test_mode),
-    .reset     (apb_reset)
+    .reset     (reset_async)
   );
+
+  always_ff @(posedge pclk) begin
+    apb_reset <= reset_async;
+  end
 
   enc_sync u_apply_ack_sync (
     .clk (pclk),
@@ -116,6 +129,7 @@ module enc_apb_regs #(
   logic sel_step;
   logic sel_delay;
   logic sel_freeze;
+  logic sel_sum;
   logic sel_apply;
   logic sel_status;
   logic sel_addr;
@@ -132,13 +146,14 @@ module enc_apb_regs #(
   assign sel_step = word == STEP[11:2];
   assign sel_delay = word == LOOP_DELAY[11:2];
   assign sel_freeze = word == FREEZE[11:2];
+  assign sel_sum = word == SUM_ENABLE[11:2];
   assign sel_apply = word == APPLY[11:2];
   assign sel_status = word == STATUS[11:2];
   assign sel_addr = word == COEF_ADDR[11:2];
   assign sel_wdata = word == COEF_WDATA[11:2];
   assign sel_cmd = word == COEF_CMD[11:2];
   assign sel_rdata = word == COEF_RDATA[11:2];
-  assign sel_config = sel_enable | sel_first | sel_pair | sel_step | sel_delay | sel_freeze;
+  assign sel_config = sel_enable | sel_first | sel_pair | sel_step | sel_delay | sel_freeze | sel_sum;
   assign mapped = sel_config | sel_apply | sel_status | sel_addr | sel_wdata | sel_cmd | sel_rdata;
 
   // read data
@@ -158,6 +173,8 @@ module enc_apb_regs #(
       read_word[5:0] = loop_delay;
     if (sel_freeze)
       read_word[0] = freeze;
+    if (sel_sum)
+      read_word[15:0] = sum_enable;
     if (sel_apply)
       read_word[0] = apply_pending;
     if (sel_status)
@@ -195,17 +212,25 @@ module enc_apb_regs #(
   logic coef_start;
   logic read_done;
 
-  always_ff @(posedge pclk) begin
-    pready <= !apb_reset;
-  end
+  // PREADY is low while either the synchronizer or the registered reset is set: from
+  // the fall of presetn, so that a transfer whose access phase meets it waits, until
+  // the edge at which apb_reset falls, the third after presetn rises. The register
+  // file takes a transfer on the registered reset alone, so that every register sees
+  // it at the same edge; a register write taken while PREADY is already low is
+  // overwritten by the reset values at the next edge. The two requests, which reach
+  // the core at once, rise only on a transfer that the master sees complete.
+  logic request_ok;
+
+  assign pready = !(apb_reset | reset_async);
+  assign request_ok = !reset_async;
 
   assign access_phase = psel & penable;
-  assign access = access_phase & pready;
+  assign access = access_phase & !apb_reset;
   assign write_done = access & pwrite & !write_error;
   assign prdata = (access_phase & !pwrite) ? read_word : '0;
   assign pslverr = access_phase & (pwrite ? write_error : !mapped);
 
-  assign apply_start = write_done & sel_apply & pwdata[0];
+  assign apply_start = write_done & sel_apply & pwdata[0] & request_ok;
   assign coef_start = write_done & sel_cmd & pwdata[0];
   assign read_done = coef_req & coef_ack_sync & ready_sync & !coef_write;
 
@@ -216,6 +241,7 @@ module enc_apb_regs #(
   logic step_clk;
   logic delay_clk;
   logic freeze_clk;
+  logic sum_clk;
 
   enc_clock_gate u_enable_gate (
     .clk         (pclk),
@@ -301,6 +327,20 @@ module enc_apb_regs #(
       freeze <= pwdata[0];
   end
 
+  enc_clock_gate u_sum_gate (
+    .clk         (pclk),
+    .enable      (apb_reset | (write_done & sel_sum)),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (apb_reset)
+      sum_enable <= '1;
+    else
+      sum_enable <= pwdata[15:0];
+  end
+
   // apply handshake
   always_ff @(posedge pclk) begin
     if (apb_reset | !ready_sync | apply_ack_sync)
@@ -379,7 +419,7 @@ module enc_apb_regs #(
   always_ff @(posedge pclk) begin
     if (apb_reset | !ready_sync | coef_ack_sync)
       coef_req <= 1'b0;
-    else if (coef_start)
+    else if (coef_start & request_ok)
       coef_req <= 1'b1;
   end
 

@@ -13,6 +13,7 @@ module enc_core_ctrl #(
   input  logic [3:0]        apb_step,
   input  logic [5:0]        apb_loop_delay,
   input  logic              apb_freeze,
+  input  logic [15:0]       apb_sum_enable,
   input  logic              apply_req,
   output logic              apply_ack,
 
@@ -90,6 +91,7 @@ module enc_core_ctrl #(
   logic [13:0] image_step;
   logic [5:0]  image_loop_delay;
   logic        image_freeze;
+  logic [15:0] image_sum_enable;
 
   enc_clock_gate u_image_gate (
     .clk         (clk_core),
@@ -107,6 +109,7 @@ module enc_core_ctrl #(
       image_step <= 14'd1;
       image_loop_delay <= '0;
       image_freeze <= 1'b1;
+      image_sum_enable <= '1;
     end else begin
       image_effective <= effective_enable(apb_enable, apb_first);
       image_first <= apb_first;
@@ -114,6 +117,7 @@ module enc_core_ctrl #(
       image_step <= 14'd1 << apb_step;
       image_loop_delay <= apb_loop_delay;
       image_freeze <= apb_freeze;
+      image_sum_enable <= apb_sum_enable;
     end
   end
 
@@ -124,7 +128,7 @@ module enc_core_ctrl #(
   assign cfg_pair = image_pair;
   assign cfg_step = image_step;
   assign cfg_freeze = image_freeze;
-  assign sum_mask = image_effective & image_first;
+  assign sum_mask = image_effective & image_first & image_sum_enable;
 
   // the loop-delay line registers its read index, so it gets the delay one cycle early
   always_comb begin
@@ -175,20 +179,22 @@ module enc_core_ctrl #(
   end
 
   // read data
+  // core_rdata crosses to pclk, where it is sampled once the acknowledge has been
+  // synchronized. It loads only when a read completes and has no reset, so that a
+  // core reset, whose synchronized core-ready and acknowledge reach the pclk side up
+  // to two pclk edges later, cannot change it while it may be sampled. It is read
+  // only after a read has loaded it.
   logic rdata_clk;
 
   enc_clock_gate u_rdata_gate (
     .clk         (clk_core),
-    .enable      ((command_done & !coef_wr) | rtop),
+    .enable      (command_done & !coef_wr & !rtop),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (rtop)
-      core_rdata <= '0;
-    else
-      core_rdata <= tile_rdata[command_tile];
+    core_rdata <= tile_rdata[command_tile];
   end
 
 endmodule

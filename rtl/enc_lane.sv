@@ -114,6 +114,7 @@ module enc_lane (
   logic [3:0]  apb_step;
   logic [5:0]  apb_loop_delay;
   logic        apb_freeze;
+  logic [15:0] apb_sum_enable;
   logic        apply_req;
   logic        apply_ack;
   logic [3:0]  apb_coef_tile;
@@ -148,6 +149,7 @@ module enc_lane (
     .step        (apb_step),
     .loop_delay  (apb_loop_delay),
     .freeze      (apb_freeze),
+    .sum_enable  (apb_sum_enable),
     .apply_req   (apply_req),
     .apply_ack   (apply_ack),
     .coef_tile   (apb_coef_tile),
@@ -189,6 +191,7 @@ module enc_lane (
     .apb_step        (apb_step),
     .apb_loop_delay  (apb_loop_delay),
     .apb_freeze      (apb_freeze),
+    .apb_sum_enable  (apb_sum_enable),
     .apply_req       (apply_req),
     .apply_ack       (apply_ack),
     .apb_coef_tile   (apb_coef_tile),

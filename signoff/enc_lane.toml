@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after floorplanning and the chains are stitc
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain; each synchronizer's output is registered once (rtop, u_apb_regs.apb_reset), and every other register and clock gate of the domain takes that register, so the domain enters reset at one edge; only PREADY and the set terms of the two request flops take presetn's synchronizer output directly, each at one flop or at the port"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,5 +64,5 @@ reason = "four-phase requests and acknowledges and the core-ready level, each th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.tile_enable", "u_apb_regs.tile_first", "u_apb_regs.tile_pair", "u_apb_regs.step", "u_apb_regs.loop_delay", "u_apb_regs.freeze", "u_apb_regs.coef_tile", "u_apb_regs.coef_tap", "u_apb_regs.coef_wdata", "u_apb_regs.coef_write", "u_core_ctrl.core_rdata"]
-reason = "held by the four-phase handshake while the other domain samples them after its synchronized request or acknowledge"
+from = ["u_apb_regs.tile_enable", "u_apb_regs.tile_first", "u_apb_regs.tile_pair", "u_apb_regs.step", "u_apb_regs.loop_delay", "u_apb_regs.freeze", "u_apb_regs.sum_enable", "u_apb_regs.coef_tile", "u_apb_regs.coef_tap", "u_apb_regs.coef_wdata", "u_apb_regs.coef_write", "u_core_ctrl.core_rdata"]
+reason = "held by the four-phase handshake while the other domain samples them after its synchronized request or acknowledge, under either reset: presetn resets the register file at the second pclk edge after it falls, after the core has acted on a risen request (within three clk_core edges), and core_rdata has no reset and loads only when a read completes, so rst_core_n cannot change it while the pclk side may sample it"

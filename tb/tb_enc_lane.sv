@@ -63,11 +63,19 @@ module tb_enc_lane;
   );
 
   string test;
+  string cases [$];
+  string name;
   real   period_ns;
   int    period_ps;
+  int    presetn_ps;
   bit    adapt_run;
   real   min_initial;
   real   max_residual;
+
+  // every case starts at a multiple of both clock periods, so that it meets the
+  // clocks in the phase that the model assumed
+  longint base_ps = 0;
+  longint deadline_ps = 0;
 
   // the first word of each file is the row count, so row n sits at index n + 1
   logic [63:0] core_rows [0:CORE_DEPTH];
@@ -82,12 +90,24 @@ module tb_enc_lane;
   int valid_count = 0;
   int first_valid_row = -1;
   int last_valid_row = -1;
+  longint run_valid_count = 0;
+  longint run_valid_rows = 0;
   int adapt_count = 0;
   longint first_sum = 0;
   longint residual_ring [WINDOW];
   logic [11:0] last_sample = '0;
   bit core_done = 1'b0;
   bit apb_done = 1'b0;
+
+  // SUM_ENABLE and the applied image, as far as the ports show them
+  localparam int SUM_ENABLE_WORD = 12;
+
+  logic [15:0] sum_register;
+  logic [15:0] apply_value;
+  logic [15:0] image_value;
+  bit          apply_open;
+  bit          image_known;
+  longint      image_since_ps;
 
   // handshake events seen at the ports
   localparam int APPLY_WORD = 6;
@@ -108,7 +128,7 @@ module tb_enc_lane;
   bit [15:0] position_hits [3][2][CYCLES];
 
   task automatic stop_fail(input string reason);
-    $display("BENCH FAIL %s: %s", test, reason);
+    $display("BENCH FAIL %s: %s", name, reason);
     $error("test %s failed", test);
     $finish;
   endtask
@@ -116,7 +136,7 @@ module tb_enc_lane;
   task automatic report(input string kind, input string message);
     errors++;
     if (errors <= ERROR_LIMIT)
-      $display("%s %s %s", kind, test, message);
+      $display("%s %s %s", kind, name, message);
     if (errors == ERROR_LIMIT)
       stop_fail($sformatf("%0d errors, stopped", errors));
   endtask
@@ -168,7 +188,7 @@ module tb_enc_lane;
     string folder;
     int handle;
 
-    folder = {"tests/cases/", test};
+    folder = {"tests/cases/", name};
     foreach (core_rows[i])
       core_rows[i] = '1;
     foreach (apb_rows[i])
@@ -187,6 +207,8 @@ module tb_enc_lane;
     $readmemh({folder, "/apb.hex"}, apb_rows);
     core_count = int'(core_rows[0]);
     apb_count = int'(apb_rows[0]);
+    core_first_reset = -1;
+    apb_first_reset = -1;
     if (core_rows[0] == '1 || core_count < 1 || core_count >= CORE_DEPTH)
       stop_fail($sformatf("core.hex row count 0x%0h out of range", core_rows[0]));
     if (apb_rows[0] == '1 || apb_count < 1 || apb_count >= APB_DEPTH)
@@ -233,15 +255,19 @@ module tb_enc_lane;
   endtask
 
   task automatic run_watchdog();
-    longint limit_ps;
+    longint watch_ps = 0;
 
-    limit_ps = 1000 + longint'(core_count) * period_ps;
-    if (3000 + longint'(apb_count) * PCLK_PS > limit_ps)
-      limit_ps = 3000 + longint'(apb_count) * PCLK_PS;
-    limit_ps += 100000;
-    #(limit_ps * 1ps);
-    stop_fail("watchdog expired before the last row was checked");
+    forever begin
+      #(100000 * 1ps);
+      watch_ps += 100000;
+      if (watch_ps > deadline_ps)
+        stop_fail("watchdog expired before the last row was checked");
+    end
   endtask
+
+  function automatic longint core_edge_ps(input int n);
+    return base_ps + 1000 + longint'(n) * period_ps;
+  endfunction
 
   task automatic check_core(input int n);
     logic [63:0] row;
@@ -288,6 +314,13 @@ module tb_enc_lane;
       report("CHECK", $sformatf("core row %0d hold: out_sample changed from 0x%0h to 0x%0h without out_sample_valid",
                                 n, last_sample, out_sample));
 
+    // with every SUM_ENABLE bit clear the filter sum is zero, so the sample passes unchanged
+    if (image_known && image_value == '0 && n - 8 > core_first_reset && core_high(n - 11, n)
+        && core_edge_ps(n - 8) >= image_since_ps && out_sample_valid === 1'b1
+        && out_sample !== core_rows[n - 7][30:19])
+      report("CHECK", $sformatf("core row %0d pass-through: out_sample expected 0x%0h (row %0d rx_sample) got 0x%0h",
+                                n, core_rows[n - 7][30:19], n - 8, out_sample));
+
     // residual echo
     if (adapt_run && n - 2 > core_first_reset && core_high(n - 2, n) && out_sample_valid === 1'b1) begin
       longint magnitude;
@@ -301,20 +334,24 @@ module tb_enc_lane;
   endtask
 
   task automatic run_core();
-    longint now_ps = 0;
+    longint now_ps = base_ps;
     longint target_ps;
     logic [63:0] row;
 
     for (int n = 0; n < core_count; n++) begin
       row = core_rows[n + 1];
 
-      target_ps = (n == 0) ? 0 : 1000 + (longint'(n) - 1) * period_ps + 100;
+      target_ps = (n == 0) ? base_ps : core_edge_ps(n - 1) + 100;
       if (target_ps > now_ps)
         #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
       if (rst_core_n && !row[0]) begin
         core_reset_time.push_back(target_ps);
         core_reset_row.push_back(n);
+      end
+      if (!row[0]) begin
+        apply_open = 1'b0;
+        image_known = 1'b0;
       end
       rst_core_n = row[0];
       tx_sym_valid = row[1];
@@ -324,7 +361,7 @@ module tb_enc_lane;
       err_valid = row[31];
       err_sign = row[32];
 
-      target_ps = 1000 + longint'(n) * period_ps - 100;
+      target_ps = core_edge_ps(n) - 100;
       #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
       check_core(n);
@@ -348,19 +385,40 @@ module tb_enc_lane;
 
     // request writes and completed handshakes
     access = row[1] && row[2];
+    if (!row[0]) begin
+      sum_register = 16'hFFFF;
+      if (apply_open)
+        image_known = 1'b0;
+      apply_open = 1'b0;
+    end
     if (access && pready === 1'b1 && pslverr === 1'b0) begin
+      if (row[3] && row[15:6] == SUM_ENABLE_WORD)
+        sum_register = row[31:16];
+      if (row[3] && row[16] && row[15:6] == APPLY_WORD) begin
+        apply_open = 1'b1;
+        apply_value = sum_register;
+        image_known = 1'b0;
+      end
+      if (!row[3] && row[15:6] == APPLY_WORD && prdata[0] === 1'b0 && apply_open) begin
+        apply_open = 1'b0;
+        image_known = 1'b1;
+        image_value = apply_value;
+        image_since_ps = base_ps + 3000 + longint'(m) * PCLK_PS;
+      end
+      if (!row[3] && row[15:6] == SUM_ENABLE_WORD && apb_high(m - 4, m) && prdata !== {16'h0, sum_register})
+        report("CHECK", $sformatf("apb row %0d SUM_ENABLE read 0x%0h, last written 0x%0h", m, prdata, sum_register));
       if (row[3] && row[16] && (row[15:6] == APPLY_WORD || row[15:6] == COEF_CMD_WORD)) begin
-        request_time.push_back(3000 + longint'(m) * PCLK_PS);
+        request_time.push_back(base_ps + 3000 + longint'(m) * PCLK_PS);
         request_coef.push_back(row[15:6] == COEF_CMD_WORD);
         request_row.push_back(m);
         request_hit.push_back(1'b0);
       end
       if (!row[3] && row[15:6] == APPLY_WORD && prdata[0] === 1'b0) begin
-        done_time.push_back(3000 + longint'(m) * PCLK_PS);
+        done_time.push_back(base_ps + 3000 + longint'(m) * PCLK_PS);
         done_coef.push_back(1'b0);
       end
       if (!row[3] && row[15:6] == COEF_CMD_WORD && prdata[8] === 1'b0) begin
-        done_time.push_back(3000 + longint'(m) * PCLK_PS);
+        done_time.push_back(base_ps + 3000 + longint'(m) * PCLK_PS);
         done_coef.push_back(1'b1);
       end
     end
@@ -368,11 +426,14 @@ module tb_enc_lane;
     if (apb_first_reset < 0 || m <= apb_first_reset)
       return;
 
-    // pready against the reset synchronizer
+    // pready against presetn: low from the fall of presetn, so at the first edge after
+    // it, and at the first three edges after its rise
     if (apb_high(m - 3, m) && pready !== 1'b1)
       report("CHECK", $sformatf("apb row %0d pready low although presetn has been high for four cycles", m));
-    if (apb_low(m - 1, m) && pready !== 1'b0)
+    if (apb_low(m, m) && pready !== 1'b0)
       report("CHECK", $sformatf("apb row %0d pready high while presetn is low", m));
+    if (apb_low(m - 3, m - 3) && apb_high(m - 2, m) && pready !== 1'b0)
+      report("CHECK", $sformatf("apb row %0d pready high at the third edge after presetn rose", m));
 
     // outputs outside the access phase
     if (!access && pslverr !== 1'b0)
@@ -381,30 +442,51 @@ module tb_enc_lane;
       report("CHECK", $sformatf("apb row %0d prdata 0x%0h outside the access phase of a read", m, prdata));
   endtask
 
+  task automatic drive_presetn(input int m, input logic level, input longint time_ps);
+    if (presetn && !level) begin
+      apb_reset_time.push_back(time_ps);
+      apb_reset_row.push_back(m);
+    end
+    presetn = level;
+  endtask
+
   task automatic run_apb();
-    longint now_ps = 0;
+    longint now_ps = base_ps;
     longint target_ps;
     logic [95:0] row;
 
     for (int m = 0; m < apb_count; m++) begin
+      longint reset_ps;
+
       row = apb_rows[m + 1];
 
-      target_ps = (m == 0) ? 0 : 3000 + (longint'(m) - 1) * PCLK_PS + 100;
+      // presetn may be driven at its own time after the edge (+presetn_ps), before or
+      // after the other inputs
+      target_ps = (m == 0) ? base_ps : base_ps + 3000 + (longint'(m) - 1) * PCLK_PS + 100;
+      reset_ps = (m == 0) ? base_ps : base_ps + 3000 + (longint'(m) - 1) * PCLK_PS + presetn_ps;
+      if (reset_ps < target_ps) begin
+        if (reset_ps > now_ps)
+          #((reset_ps - now_ps) * 1ps);
+        now_ps = reset_ps;
+        drive_presetn(m, row[0], reset_ps);
+      end
       if (target_ps > now_ps)
         #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
-      if (presetn && !row[0]) begin
-        apb_reset_time.push_back(target_ps);
-        apb_reset_row.push_back(m);
-      end
-      presetn = row[0];
+      if (reset_ps == target_ps)
+        drive_presetn(m, row[0], target_ps);
       psel = row[1];
       penable = row[2];
       pwrite = row[3];
       paddr = row[15:4];
       pwdata = row[47:16];
+      if (reset_ps > target_ps) begin
+        #((reset_ps - now_ps) * 1ps);
+        now_ps = reset_ps;
+        drive_presetn(m, row[0], reset_ps);
+      end
 
-      target_ps = 3000 + longint'(m) * PCLK_PS - 100;
+      target_ps = base_ps + 3000 + longint'(m) * PCLK_PS - 100;
       #((target_ps - now_ps) * 1ps);
       now_ps = target_ps;
       check_apb(m);
@@ -552,8 +634,7 @@ module tb_enc_lane;
     end
   endtask
 
-  task automatic final_checks();
-    real rate;
+  task automatic case_checks();
     real residual_first;
     real residual_last;
     longint last_sum = 0;
@@ -564,9 +645,9 @@ module tb_enc_lane;
     report_resets();
 
     if (valid_count > 0) begin
-      rate = real'(valid_count) * 1.0e6 / (real'(last_valid_row - first_valid_row + 1) * period_ps);
-      $display("FIGURE msym_per_s %.1f", rate);
-    end else if (test == "workload") begin
+      run_valid_count += valid_count;
+      run_valid_rows += last_valid_row - first_valid_row + 1;
+    end else if (name == "workload") begin
       stop_fail("no valid output was checked");
     end
 
@@ -586,42 +667,139 @@ module tb_enc_lane;
     end
   endtask
 
+  // per-case state
+  task automatic start_case();
+    checked_rows = 0;
+    valid_count = 0;
+    first_valid_row = -1;
+    last_valid_row = -1;
+    adapt_count = 0;
+    first_sum = 0;
+    last_sample = '0;
+    request_time.delete();
+    request_coef.delete();
+    request_row.delete();
+    request_hit.delete();
+    done_time.delete();
+    done_coef.delete();
+    core_reset_time.delete();
+    core_reset_row.delete();
+    apb_reset_time.delete();
+    apb_reset_row.delete();
+    foreach (position_hits[kind, handshake, cycle])
+      position_hits[kind][handshake][cycle] = '0;
+    sum_register = 16'hFFFF;
+    apply_open = 1'b0;
+    image_known = 1'b0;
+    adapt_run = name.len() > 6 && name.substr(0, 5) == "adapt_";
+  endtask
+
+  task automatic split_cases();
+    int first;
+
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        if (i > first)
+          cases.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
+  function automatic longint common_period();
+    longint a;
+    longint b;
+    longint rest;
+
+    a = period_ps;
+    b = PCLK_PS;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return longint'(period_ps) / a * PCLK_PS;
+  endfunction
+
+  // $realtime comes in whole ns under Verilator, so the case loop takes its times from the rows
   initial begin
+    longint span;
+    longint last_ps;
+    longint end_ps;
+
     if (!$value$plusargs("test=%s", test))
       stop_fail("no +test given");
+    name = test;
     if (!$value$plusargs("period_ns=%f", period_ns))
       stop_fail("no +period_ns given");
     period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    if (!$value$plusargs("presetn_ps=%d", presetn_ps))
+      presetn_ps = 100;
+    if (presetn_ps < 1 || presetn_ps > PCLK_PS - 200)
+      stop_fail($sformatf("+presetn_ps=%0d is outside 1 to %0d", presetn_ps, PCLK_PS - 200));
     if (period_ps < 400)
       stop_fail($sformatf("period of %0d ps is too short for the drive and compare offsets", period_ps));
-
-    adapt_run = test.len() > 6 && test.substr(0, 5) == "adapt_";
-    if (adapt_run) begin
-      if (!$value$plusargs("min_initial=%f", min_initial))
-        stop_fail("adaptation run without +min_initial");
-      if (!$value$plusargs("max_residual=%f", max_residual))
-        stop_fail("adaptation run without +max_residual");
-    end
-
-    load_files();
-    $display("test %s: %0d core rows, %0d apb rows, clk_core %0d ps", test, core_count, apb_count, period_ps);
+    split_cases();
+    if (cases.size() == 0)
+      stop_fail("no case named in +test");
+    span = common_period();
 
     fork
       run_core_clock();
       run_pclk();
       run_watchdog();
-      begin
-        run_core();
-        core_done = 1'b1;
-      end
-      begin
-        run_apb();
-        apb_done = 1'b1;
-      end
     join_none
-    wait (core_done && apb_done);
 
-    final_checks();
+    foreach (cases[k]) begin
+      name = cases[k];
+      start_case();
+      if (adapt_run) begin
+        if (!$value$plusargs("min_initial=%f", min_initial))
+          stop_fail("adaptation run without +min_initial");
+        if (!$value$plusargs("max_residual=%f", max_residual))
+          stop_fail("adaptation run without +max_residual");
+      end
+      if (k > 0)
+        base_ps = (end_ps / span + 1) * span;
+      load_files();
+      last_ps = 1000 + longint'(core_count) * period_ps;
+      if (3000 + longint'(apb_count) * PCLK_PS > last_ps)
+        last_ps = 3000 + longint'(apb_count) * PCLK_PS;
+      deadline_ps = base_ps + last_ps + 100000;
+      $display("test %s: %0d core rows, %0d apb rows, clk_core %0d ps, from %0d ps", name, core_count, apb_count,
+               period_ps, base_ps);
+      if (k > 0)
+        #((base_ps - end_ps) * 1ps);
+
+      core_done = 1'b0;
+      apb_done = 1'b0;
+      fork
+        begin
+          run_core();
+          core_done = 1'b1;
+        end
+        begin
+          run_apb();
+          apb_done = 1'b1;
+        end
+      join_none
+      wait (core_done && apb_done);
+      end_ps = core_edge_ps(core_count - 1) - 100;
+      if (base_ps + 3000 + longint'(apb_count - 1) * PCLK_PS - 100 > end_ps)
+        end_ps = base_ps + 3000 + longint'(apb_count - 1) * PCLK_PS - 100;
+      case_checks();
+
+      // idle inputs until the next case asserts both resets
+      tx_sym_valid = 1'b0;
+      rx_sample_valid = 1'b0;
+      err_valid = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+
+    name = test;
+    if (run_valid_count > 0)
+      $display("FIGURE msym_per_s %.1f", real'(run_valid_count) * 1.0e6 / (real'(run_valid_rows) * period_ps));
     if (errors > 0)
       stop_fail($sformatf("%0d errors", errors));
     $display("BENCH PASS");

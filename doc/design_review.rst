@@ -5,8 +5,9 @@ The plan of the lane was reviewed twice from the requirements and the plan alone
 Each row gives the failing case found, its severity, the fix now in the
 specification, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the first review, rows DR-12 to DR-16 from the second, row DR-17 from a review
-of the spine copies after the RTL freeze, and the rows from DR-18 on from a review
-of the SUM_ENABLE register of release 1.1. The covering runs are the
+of the spine copies after the RTL freeze, rows DR-18 to DR-22 from a review of the
+SUM_ENABLE register, and rows DR-23 and DR-24 from faults in the resets of the
+register file found after release 1.1. The covering runs are the
 runs of the testbenches (``tb_enc_lane`` run ``NAME`` is written ``lane:NAME``) and
 the flow records under ``runs/``.
 
@@ -143,8 +144,10 @@ the flow records under ``runs/``.
      - With no wait states, an access in the first ``pclk`` cycle after
        ``presetn`` completed while the registers were still in reset.
      - medium
-     - PREADY is low while the ``pclk`` domain is in reset.
-     - ``lane:reset_apb``, ``lane:reset_both``
+     - PREADY is low from the fall of ``presetn`` until the ``pclk`` domain has
+       left reset, at the first three ``pclk`` edges after ``presetn`` rises.
+     - ``lane:reset_apb``, ``lane:reset_both``, ``lane:reset_apb_access`` (the
+       bench checks PREADY at each of these edges)
    * - DR-17
      - Flat timing (L7) read setup -25.6 ps at SS on the enable of the tile's
        delayed-symbol clock gate in tiles 6 and 7, from a spine copy that the
@@ -214,9 +217,10 @@ the flow records under ``runs/``.
      - The interface gains a row for ``presetn`` during a pending apply. An apply
        whose request has risen lands with the values written before ``presetn``,
        so the image can differ from the reset values that the registers then
-       read, and an APPLY write whose access phase meets the assertion of
-       ``presetn`` raises no request.
-     - ``lane:reset_apb_sum``
+       read. An APPLY write whose access phase meets the fall of ``presetn`` sees
+       PREADY low, raises no request at that edge, and completes after the reset,
+       when it applies the reset values (DR-23).
+     - ``lane:reset_apb_sum``, ``lane:reset_apb_access``
    * - DR-21
      - ``rst_core_n`` falls and ``rtop`` rises just after a ``pclk`` edge. SUM_ENABLE
        writes that complete at the next two ``pclk`` edges end with OKAY and are
@@ -247,3 +251,34 @@ the flow records under ``runs/``.
      - ``lane:sum_enable`` (the echo filter put back with FREEZE cleared in the
        same apply and in an apply started 8 ``pclk`` cycles after APPLY reads 0,
        with tap 1 of tile 0 read after each, compared with the model)
+   * - DR-23
+     - ``presetn`` falls in the access phase of an APPLY or TILE_ENABLE write. The
+       master saw the write complete with OKAY at the next edge while the register
+       file was already in reset, so the write was lost and an APPLY raised no
+       request. The synchronizer's output, which rises with ``presetn``, was used
+       unregistered in the D inputs and clock-gate enables of the domain, so with
+       ``presetn`` falling shortly before an edge some registers took the reset at
+       that edge and others one edge later. A COEF_CMD write completing there
+       could send a command with the reset address and data to the core.
+     - high
+     - The register file registers the synchronizer's output once
+       (``apb_reset``), and every register and clock gate of the domain takes that
+       register, so all enter reset at one edge. PREADY falls with ``presetn``
+       itself, so a transfer that the fall meets waits and completes after the
+       reset. The two requests rise only on a transfer that the master sees
+       complete.
+     - ``lane:reset_apb_access`` with ``presetn`` 1, 100 and 7800 ps after the edge,
+       ``lane:reset_apb``, ``lane:reset_both`` (PREADY and the outcome compared
+       with the model; all three fail on release 1.1's RTL)
+   * - DR-24
+     - A coefficient read has loaded the core's read data and raised the
+       acknowledge. ``rst_core_n`` then falls before the ``pclk`` side has taken
+       it. The core cleared its read data at the first edge of the reset while the
+       synchronized acknowledge and core-ready still read high on ``pclk``, so the
+       read completed with COEF_RDATA 0 and ERROR clear.
+     - high
+     - The core's read data have no reset and load only when a read completes,
+       so they stay stable while the ``pclk`` side may sample them. The read then
+       ends either with ERROR and COEF_RDATA unchanged or with the coefficient.
+     - ``lane:reset_core_read`` (the reset at each of 26 ``clk_core`` edges from
+       the acknowledge; fails on release 1.1's RTL)

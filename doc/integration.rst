@@ -315,8 +315,10 @@ asserted. Either reset may be asserted alone, and their releases need no order.
 
 When ``rst_core_n`` is released more than a setup time before ``clk_core`` edge ``n``,
 the first stream valid is taken at edge ``n + 3``, and valids before it are ignored.
-An APB transfer that starts in the first cycle after ``presetn`` rises waits with
-PREADY low and then completes.
+PREADY falls with ``presetn``, so a transfer whose access phase meets the fall waits
+and completes once the register file has left reset, on its reset values. A transfer
+that starts in the first cycle after ``presetn`` rises also waits with PREADY low and
+then completes (interface, Resets in the handshake).
 
 After reset the lane runs the default map with FREEZE set, so the filters run with
 zero coefficients and do not adapt. Software sets LOOP_DELAY and STEP, clears FREEZE
@@ -513,29 +515,27 @@ Timing views
 ------------
 
 The tile's and the top's Liberty views, written by ``write_timing_model``, carry for
-each input the setup and hold of the registers behind it and for each output its
-clock-to-output. A clock gate's enable check behind an input port is not in such a
-view, so a timing run of the next level cannot see it. Registers whose load enable
-would come straight from an input port therefore load through an enable in front of
-D, and their check is a register setup that the view keeps. This covers the lane's
-stream port registers and the tile's stage 2 symbol, delayed-symbol and command
-registers. Run L7 showed the hazard, with a flat setup of -25.6 ps on the delayed
-symbol gate of tiles 6 and 7 behind ``dsym_in_valid``.
+each input the setup and hold of the registers and clock-gate enables behind it, and
+for each output its clock-to-output. The enable check of a clock gate behind an input
+port is in the view like a register's setup. The Liberty comparison of each level
+shows it (``dsym_in_valid`` of the tile, 33.3 ps of setup at SS in the view and in
+the block, design review DR-17). The lane's stream port registers, the tile's stage 2
+symbol, delayed-symbol and command registers and the APB registers sit behind clock
+gates whose enables come straight from the ports, and a timing run of the next level
+sees those checks. What a view cannot carry is the block's own derates and input
+slew. In run L7 flat timing read -25.6 ps of setup on the delayed-symbol gate of
+tiles 6 and 7 while the top with the tile's view read +3.6 ps, which the spine's four
+copies then closed.
 
-The ports below still reach a clock gate's enable within their block, so a run of the
-next level with the block's Liberty view cannot see that check. It sees only the
-budget that replaces it. The lane's own sign-off times the APB gates. Sign-off holds
-``scan_en`` constant in every mode, so only the place-and-route flow times its gates.
+Sign-off holds ``scan_en`` constant in every mode, so the test enables of the clock
+gates are timed only by the place-and-route flow, against the budgets below.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - gate behind it
-     - budget that replaces the check
-   * - ``psel``, ``penable``, ``pwrite``, ``paddr``
-     - enable of each APB register's clock gate (write done and address select)
-     - 3,200 ps input delay against ``pclk``, met at the lane's pin
+     - budget in the flow
    * - ``scan_en`` of the lane
      - test enable of every clock gate of both levels
      - 0 ps input delay against ``clk_core`` at 941 ps, as the flow times it
@@ -703,8 +703,8 @@ What was not run or checked
   L21-IR, with each tile at 16.04 mW.
 * ``make handoff`` ran on T11 and L20 (see Views).
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
-* No chip-level timing run has read the lane's views. The gate checks that the views
-  leave out are listed under Timing views.
+* No chip-level timing run has read the lane's views. The test enables of the clock
+  gates are timed only by the flow (Timing views).
 * Power excludes glitches, because the activity comes from simulations without cell
   delays.
 * The kit has no antenna rules, so sign-off's antenna check does not apply.

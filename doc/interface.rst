@@ -32,7 +32,8 @@ port                   dir  width  clock     side   meaning
 ``pwdata``             in   32     pclk      S
 ``prdata``             out  32     pclk      S      read data while ``psel & penable`` of a
                                                     read (also with PREADY low), else 0
-``pready``             out  1      pclk      S      low while the ``pclk`` domain is in reset
+``pready``             out  1      pclk      S      low from the fall of ``presetn`` until the
+                                                    ``pclk`` domain has left reset
 ``pslverr``            out  1      pclk      S      error while ``psel & penable``, else 0
 ``scan_en``            in   1                W      scan shift enable, 0 in functional mode
 ``test_mode``          in   1                W      holds the reset synchronizers inactive
@@ -58,8 +59,9 @@ Register file
 -------------
 
 The register file is an APB3 slave on ``pclk``, 32 bits wide. Addresses are byte
-addresses, and bits 1 to 0 of ``paddr`` are ignored. Once out of reset it has no
-wait states. An access to an address that is not listed ends with PSLVERR, reads
+addresses, and bits 1 to 0 of ``paddr`` are ignored. PREADY is low from the fall of
+``presetn`` and at the first three ``pclk`` edges after ``presetn`` rises, and high
+at every other edge, so outside reset the register file has no wait states. An access to an address that is not listed ends with PSLVERR, reads
 zero and has no effect. Reads of listed registers never fail. Unused bits read 0
 and are ignored on write.
 
@@ -88,9 +90,12 @@ core image resets to the same values, with STEP 0, LOOP_DELAY 0, FREEZE 1 and
 SUM_ENABLE 0xFFFF, so the filters run out of reset and adapt only once software
 clears FREEZE.
 
-SUM_ENABLE is new in release 1.1. Release 1.0 has no register at 0x030, so there a
-read and a write end with PSLVERR, as at any unmapped address. The bit of a tile
-that is not the first of an effective filter has no effect. Leaving a filter out
+STATUS is not reset by ``presetn``. It follows core-ready, so after ``presetn``
+alone it reads 1 from the first access, and writes that need the core ready are
+taken.
+
+The SUM_ENABLE bit of a tile that is not the first of an effective filter has no
+effect. Leaving a filter out
 and the use of FREEZE while it is out are described in the specification (Filter
 sum and output).
 
@@ -168,6 +173,14 @@ configuration change in mid-traffic                         every tile and the f
                                                             can reach the output (see the
                                                             specification, Tiles enabled in
                                                             mid-traffic)
+change of role of a tile that stays effective (FIRST set    the tile keeps its partial sums and
+inside a filter, PAIR changed)                              history, so for as many valid
+                                                            symbols as its filter has taps the
+                                                            outputs, and with FREEZE clear the
+                                                            updates, mix the old and the new
+                                                            map. Software discards those
+                                                            outputs and sets FREEZE for such a
+                                                            change
 SUM_ENABLE change in mid-traffic                            the filter sum changes in one
                                                             cycle for every filter, a filter
                                                             that is put back gives its full
@@ -185,7 +198,12 @@ Both crossings are four-phase handshakes. Only the requests, the acknowledges an
 the core-ready level pass through two-flop synchronizers. The configuration
 registers, the coefficient address and data, the command type and the core's read
 data are sampled directly, at a time when they are held stable by the rules
-above, with a maximum-delay constraint on those paths.
+above, with a maximum-delay constraint on those paths. They stay stable under
+either reset. ``presetn`` resets the ``pclk`` registers two ``pclk`` edges after it
+falls, later than the core acts on a request that has risen (within three
+``clk_core`` edges). The core's read data have no reset and change only when a read
+completes, so ``rst_core_n`` cannot change them while the ``pclk`` side may sample
+them.
 
 ``pclk`` side:
 
@@ -202,8 +220,14 @@ above, with a maximum-delay constraint on those paths.
   coefficient request caught in this way sets ERROR.
 * One edge after the synchronized core-ready rises (seen through a registered
   copy), and only if core-ready was seen high before since the last ``presetn``,
-  the apply request is raised (reload). The core then
-  loads the programmed map, and adaptation restarts from zero coefficients.
+  the apply request is raised (reload). The core then loads the programmed
+  configuration registers, and adaptation restarts from zero coefficients.
+  Core-ready counts as seen when its synchronized level is high at a ``pclk`` edge
+  after the domain has left reset, from the fourth edge after ``presetn`` rises.
+  That synchronizer is not reset by ``presetn``, so a core reset that begins just
+  after ``presetn`` rises, while the synchronized level is still high at that
+  fourth edge, is followed by a reload of the values that the core already has,
+  with APPLY pending meanwhile.
 
 ``clk_core`` side:
 
@@ -226,14 +250,17 @@ Resets in the handshake
 ===========================================  ================================================
 event                                        outcome
 ===========================================  ================================================
-``rst_core_n`` alone, idle                   core image back to the reset map and SUM_ENABLE
-                                             0xFFFF, coefficients zero; on release the
-                                             ``pclk`` side reloads the programmed map and
-                                             SUM_ENABLE
+``rst_core_n`` alone, idle                   core image back to its reset values,
+                                             coefficients zero. On release the ``pclk`` side
+                                             reloads the programmed configuration registers
 ``rst_core_n`` during a pending apply        request cleared while core-ready is low, APPLY
                                              reads pending, then the reload applies the map
-``rst_core_n`` during a coefficient command  request cleared, ERROR set, BUSY until ready, no
-                                             replay
+``rst_core_n`` during a coefficient command  a command whose request is still high when the
+                                             synchronized core-ready falls ends with ERROR
+                                             set and COEF_RDATA unchanged, BUSY until ready,
+                                             no replay. One whose acknowledge the ``pclk``
+                                             side has seen first completes, a read then with
+                                             the coefficient in COEF_RDATA
 APB access while STATUS reads 0              configuration writes, APPLY and COEF_* writes
                                              end with PSLVERR; reads succeed
 APB write completing at the first two        taken as with the core ready, because STATUS
@@ -241,19 +268,37 @@ APB write completing at the first two        taken as with the core ready, becau
 or at the third when the first ``clk_core``  reload applies the configuration writes among
 edge that samples it low comes at or after   them
 the first of them
-``presetn`` alone                            register file to reset values (SUM_ENABLE
-                                             0xFFFF), requests low, the core keeps its image
-                                             and coefficients, no apply
+``presetn`` alone                            PREADY low at once. From the first ``pclk``
+                                             edge after the fall the domain is in reset, and
+                                             from the second every register holds its reset
+                                             value and the requests are low. The core keeps
+                                             its image and coefficients, no apply. STATUS
+                                             keeps following core-ready
 ``presetn`` during a pending apply           an apply whose request has risen lands with
                                              the values written before ``presetn``, so the
                                              image can differ from the reset values that
-                                             the registers then read; an APPLY write whose
-                                             access phase meets the assertion raises no
-                                             request
+                                             the registers then read
+``presetn`` during a coefficient command     a command whose request has risen is carried
+                                             out (a write lands), and COEF_RDATA reads its
+                                             reset value
+APB transfer whose access phase meets the    PREADY is low at the edge that it meets, so
+fall of ``presetn``                          the transfer waits. It completes once the domain
+                                             has left reset, at the fourth edge after
+                                             ``presetn`` rises or later, and acts on the
+                                             register file's reset values (an APPLY write
+                                             applies them, a COEF_CMD command uses tile 0,
+                                             tap 0 and write data 0). At the edge that it
+                                             met no request rises, and a register write
+                                             taken there is replaced by the reset value at
+                                             the next edge
 APB access in the first cycle after          waits with PREADY low until the ``pclk`` domain
 ``presetn`` rises                            is out of reset, then completes
-both resets together                         core and registers at reset values, which agree;
-                                             no reload
+both resets together                         core and registers at reset values, which
+                                             agree, and no reload. A core reset that begins
+                                             after ``presetn`` has risen, while the
+                                             synchronized core-ready is still high at the
+                                             fourth ``pclk`` edge after the rise, is followed
+                                             by a reload (see the reload above)
 ===========================================  ================================================
 
 Tile ports (``enc_tile``)

@@ -36,7 +36,7 @@ NEXT 3    13-15   96      3
 ========  ======  ======  =====
 
 The cancelled sample is the received sample minus the sum of all filter outputs,
-rounded half up and saturated to 12 bits. From release 1.1 a filter can be left out
+rounded half up and saturated to 12 bits. A filter can be left out
 of that sum (see Filter sum and output). Coefficients adapt by sign-error LMS on
 each valid error. Throughput is one symbol per pair per cycle. The FIR advances
 only on valid symbols.
@@ -193,7 +193,8 @@ Enable and disable
 
 While ``en2`` is low the tile holds every register except the coefficient access
 registers: its partial sums, operands, history and coefficients do not change, so
-no multiplier input toggles. Coefficient reads and writes work in a disabled tile,
+no multiplier input toggles. Symbols and errors taken before ``en2`` falls still
+update the partial sums and coefficients one and two edges later. Coefficient reads and writes work in a disabled tile,
 so software can preload coefficients and then enable the tile. In the cycle after
 ``cfg_enable`` rises (``clr2`` high), every history entry is marked absent at the
 next edge and the partial sums are cleared one edge later. Until then ``psum_out``
@@ -262,7 +263,7 @@ Configuration distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core keeps an image of the configuration registers (ENABLE, FIRST, PAIR,
-STEP, LOOP_DELAY, FREEZE and, from release 1.1, SUM_ENABLE), loaded in one cycle
+STEP, LOOP_DELAY, FREEZE and SUM_ENABLE), loaded in one cycle
 by an apply. Each tile's configuration inputs and the filter sum's selection are
 these functions of the image. The image holds the
 effective enables and the one-hot step themselves, computed from the register
@@ -290,13 +291,11 @@ received sample and its valid are delayed to stage 6. At stage 7 the output
 register loads ``y`` from ``x`` and ``S`` when the delayed sample valid is high,
 and holds otherwise. ``out_sample_valid`` is the delayed sample valid.
 
-SUM_ENABLE is new in release 1.1, and release 1.0 behaves as if all its bits
-were set. Bit ``i`` lets the filter that starts at tile ``i`` into the sum. In the
-default map bit 0 is the echo filter and bits 7, 10 and 13 are NEXT 1 to 3. The
-bit of a tile that is not the first of an effective filter changes nothing. The
-reset value 0xFFFF leaves every filter in, so a lane that never writes SUM_ENABLE
-gives exactly the outputs of release 1.0. A change reaches both halves at the same
-edge, like any apply.
+Bit ``i`` of SUM_ENABLE lets the filter that starts at tile ``i`` into the sum. In
+the default map bit 0 is the echo filter and bits 7, 10 and 13 are NEXT 1 to 3.
+The bit of a tile that is not the first of an effective filter changes nothing.
+The reset value 0xFFFF leaves every filter in. A change reaches both halves at the
+same edge, like any apply.
 
 A filter that is left out keeps filtering, so once it is put back it gives its
 full output from the first cycle. With FREEZE clear it also keeps adapting, on an
@@ -331,7 +330,7 @@ sum takes the new selection at edge ``A + 1``, and tile ``i - 1`` loads the new
 ``cfg_last`` into ``last2`` at the same edge. Tile ``i`` clears its partial sums
 only at edge ``A + 3``, so its ``psum_out`` in cycles ``A`` to ``A + 2`` is still
 the partial sum that it held while it was not effective. That held sum enters the
-result in two cases, in release 1.0 as in release 1.1:
+result in two cases:
 
 * Tile ``i`` starts a filter whose SUM_ENABLE bit is set. Stage 5 adds the held
   sum at each of the edges ``A + 1`` to ``A + 3`` at which ``sv4`` is high, so it
@@ -357,9 +356,15 @@ until APPLY reads 0. That window contains edges ``A - 4`` to ``A - 1`` for any
 phase of the two clocks. Where the symbols cannot stop, the outputs named above
 must be discarded. They are among the outputs of the symbols sampled in that
 window and, for a tile that joins a filter, of the symbols ``(i - f) * TAPS - 1``
-valid symbols after them. From release 1.1 a filter that is enabled again can
-also be brought in with its SUM_ENABLE bit clear and put into the sum by a later
-apply, which avoids the first case while the symbols run.
+valid symbols after them. A filter that is enabled again can also be brought in
+with its SUM_ENABLE bit clear and put into the sum by a later apply, which avoids
+the first case while the symbols run.
+
+A tile that stays effective while its role changes (FIRST set inside a filter, or
+PAIR changed) keeps its partial sums and history. For as many valid symbols as its
+filter has taps, the outputs, and with FREEZE clear the coefficient updates, mix
+the old and the new map. Software discards those outputs and sets FREEZE in the
+apply of such a change.
 
 Latencies
 ~~~~~~~~~
@@ -385,8 +390,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. ``test_mode`` holds both synchronizer
-outputs inactive.
+two-stage synchronizer in their own domain. Each synchronizer's output is
+registered once, and every other register and clock gate of the domain takes that
+register, so the whole domain enters and leaves reset at the same edge.
+``test_mode`` holds both synchronizer outputs inactive.
 
 ``rst_core_n`` resets the whole ``clk_core`` domain: the port valid registers, the
 loop-delay line's valid bits, the configuration image (to the reset map, with
@@ -396,7 +403,9 @@ tile (``rtile``), which drives the tile's ``rst_n``. Through its stage 2 registe
 the tile then clears its histories one edge later, and its partial sums and
 coefficients one edge after that. The core-ready level is low while ``rtop`` is
 high. Pipeline registers behind the port registers are not reset, because the
-minimum reset length flushes them.
+minimum reset length flushes them. The output register is cleared by ``rtop``, so
+the first ``clk_core`` edge after ``rst_core_n`` falls can still register an output,
+and ``out_sample`` and ``out_sample_valid`` are 0 from the second edge.
 
 The port registers accept a valid at the first edge at which ``rtop`` was low in
 the cycle before. With ``rst_core_n`` released more than a setup time before edge
@@ -404,9 +413,17 @@ the cycle before. With ``rst_core_n`` released more than a setup time before edg
 edge ``n + 2``, and the first valid input is taken at edge ``n + 3``.
 
 ``presetn`` resets the ``pclk`` register file to its reset values. It does not
-touch the core, which keeps its configuration image and its coefficients. PREADY
-is low while the ``pclk`` domain is in reset, so a transfer that starts in the
-first cycle after ``presetn`` rises waits and then completes normally.
+touch the core, which keeps its configuration image and its coefficients. The
+register file's reset (``apb_reset``) is set at the first ``pclk`` edge after
+``presetn`` falls, and every register holds its reset value from the second.
+PREADY falls with ``presetn`` itself, so it is low at that first edge, and no
+transfer completes from then until the domain has left reset. A transfer whose
+access phase meets the fall of ``presetn`` therefore waits. It raises no request
+at that edge, and it completes after the reset on the reset values. After
+``presetn`` rises the synchronizer releases at the second edge and ``apb_reset`` at
+the third, so PREADY is low at the first three edges and a transfer completes from
+the fourth. A transfer that starts in the first cycle after ``presetn`` rises thus
+waits and then completes normally.
 
 ======================  ====================================================  =====================================
 reset                   minimum assertion                                     reason

@@ -1368,7 +1368,6 @@ def top_scenarios():
         ("reset_core", lambda: ResetCore(107)),
         ("reset_apb", lambda: ResetApb(108)),
         ("reset_both", lambda: ResetBoth(109)),
-        ("coef", lambda: Coef(110, release=(1, 0))),
         ("config", lambda: Config(111)),
         ("random_map", lambda: RandomMap(112)),
         ("coef_sum", lambda: Coef(110)),

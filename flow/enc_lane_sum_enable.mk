@@ -2,6 +2,9 @@
 # Release 1.0's tree stays as it is. The patches in eco/ are applied to a copy of it, whose
 # RTL is synthesized into a build folder of its own, and the ECO edits a copy of release
 # 1.0's final top database. The tile is used as released.
+# The Makefile no longer includes this file, because the RTL now holds SUM_ENABLE and the
+# top is laid out from it. The file, eco/ and flow/enc_lane_sum_enable/ run at commit
+# 5c3ff90 (release 1.1), whose Makefile includes it.
 
 SUM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SUM_FLOW = $(SUM_ROOT)/flow/enc_lane_sum_enable

@@ -266,7 +266,9 @@ the flow records under ``runs/``.
        register, so all enter reset at one edge. PREADY falls with ``presetn``
        itself, so a transfer that the fall meets waits and completes after the
        reset. The two requests rise only on a transfer that the master sees
-       complete.
+       complete. In silicon a fall of ``presetn`` shortly before an edge can still
+       reach the request flops before the master sees PREADY, a window of up to
+       about 3.3 ns that the integration notes give (Resets).
      - ``lane:reset_apb_access`` with ``presetn`` 1, 100 and 7800 ps after the edge,
        ``lane:reset_apb``, ``lane:reset_both`` (PREADY and the outcome compared
        with the model; all three fail on release 1.1's RTL)

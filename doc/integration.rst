@@ -7,10 +7,12 @@ sees only its ports, which the Brambling-ENC interface document specifies. The o
 follows from the tile. With the tile of run T11 (50.760 x 122.040 um) the lane is
 507.276 x 273.240 um.
 
-Figures below come from tile run T11 and top run L20 unless another run is named.
-Both are signed off and make release 1.0. Release 1.1 adds the SUM_ENABLE register by
-an ECO on L20's routed top and keeps the tile of T11. Its top is described under
-Release 1.1, and everything else in these notes holds for both releases.
+This is release 1.2. Its top is laid out from RTL that holds the SUM_ENABLE register
+and the mended resets of the register file (run L22), on the tile of T11. The figures
+of run L22 are gathered under Release 1.2. Figures elsewhere in these notes come from
+tile run T11, which L22 rebuilt with the same results, and from top run L20 (release
+1.0), which has the same floorplan, clock plan, power grid and flow, unless another
+run is named. They were not measured again on L22 unless that section says so.
 
 Views
 -----
@@ -101,8 +103,8 @@ Hand-off set
 and builds nothing. It collects into ``build/handoff/enc_tile`` and
 ``build/handoff/enc_lane`` the GDS, LEF, the three Liberty corners, the final netlist,
 the three SPEF files and one SDC per mode (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``).
-The top is release 1.1's (``--lane-build build/enc_lane_sum_enable``), and ``make
-handoff-1.0`` collects release 1.0 into ``build/handoff_1.0`` the same way.
+Release 1.0 and release 1.1 are collected the same way at their own commits
+(``d4c24da`` and ``5c3ff90``).
 
 The constraint files are not standalone. They source the sign-off library and place
 every port budget against the register nearest the mean clock arrival, which only a
@@ -316,7 +318,17 @@ asserted. Either reset may be asserted alone, and their releases need no order.
 When ``rst_core_n`` is released more than a setup time before ``clk_core`` edge ``n``,
 the first stream valid is taken at edge ``n + 3``, and valids before it are ignored.
 PREADY falls with ``presetn``, so a transfer whose access phase meets the fall waits
-and completes once the register file has left reset, on its reset values. A transfer
+and completes once the register file has left reset, on its reset values. The path
+from the ``presetn`` pin through the synchronizer's set arc and two gates to the
+``pready`` pin is not timed, because the timer does not trace set and clear arcs. The
+master sees PREADY low at the next ``pclk`` edge when ``presetn`` falls at least that
+delay plus the master's own input budget before it. The two request flops take the
+same reset about one gate after the synchronizer. A fall inside the difference of the
+two delays (up to about 3.3 ns before the edge with the full APB output budget of
+3,200 ps) lets the master see the transfer complete with OKAY while an APPLY or
+COEF_CMD write raises no request, as before the mend but in that window only.
+Software that needs the apply after ``presetn`` writes APPLY again once the register
+file is out of reset. A transfer
 that starts in the first cycle after ``presetn`` rises also waits with PREADY low and
 then completes (interface, Resets in the handshake).
 
@@ -598,110 +610,42 @@ only at the load of the constraints, so a chip-level run should load each ``scan
 pin with about 4 fF, or allow 7 ps more on these arcs, the error measured on a view
 written with no port load (reports in ``build/checks/liberty_check``).
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with the SUM_ENABLE register (interface, register map),
-added as an all-layer ECO on the routed top of L20, since release 1.0 has no spare
-cells. The tile is T11 as released, with the same GDS, LEF, Liberty, netlist and
-SPEF. The top keeps its ports, pins, outline and every placed cell of release 1.0.
-Its LEF is byte for byte release 1.0's. The run record of the ECO (``runs/enc_lane/eco_sum_enable.rst``)
-lists the cells added and the nets routed again.
+Release 1.2 lays the top out from RTL that holds SUM_ENABLE and the mended resets of
+the register file (design review DR-23, DR-24), by the same flow, floorplan, clock plan
+and power grid as release 1.0 (run L22). The tile is T11's, rebuilt from its inputs
+in L22 with T11's sign-off figures. The top's ports and outline are those of release
+1.0.
 
-.. list-table::
-   :header-rows: 1
+L22's top is routed and its views are written in ``build/enc_lane/views``. A sign-off
+run of its figure checks alone reads setup +2.9 ps at SS and hold +7.5 ps at FF on the
+tile views and 264.84 mW at full load. The own checks on it read flat setup +2.9 ps
+at SS, clock insertion 489.8 to 591.5 ps at SS with a spread of 101.7 ps (over the
+100 ps limit), 96.7% of flip-flops behind clock gates, 0.3% SLVT cells, idle and
+partial load at 4.0% and 16.2% of full load, and scan shift through all nine chains
+(29,905 cells). Sign-off's clocks check fails on it (port skew of ``port_err_valid``
+63.3 ps against 47.05 ps at SS, clock slew of 65.5 ps at TT on ``rtile[4]``). Its full
+sign-off and hand-off had not ended when these notes were written, so the top's other figures in these notes are those of L20 (release 1.0) and
+E7 (release 1.1).
 
-   * - view of the top, release 1.1
-     - file
-     - make target
-   * - GDS
-     - ``build/enc_lane_sum_enable/results/6_final.gds``
-     - ``sum-enable-final``
-   * - LEF, Liberty (SS, TT, FF), netlist, SPEF (SS, TT, FF), SDC
-     - ``build/enc_lane_sum_enable/views/``, named as release 1.0's
-     - ``sum-enable-views``
-
-``make handoff`` collects release 1.1 (the tile and the ECO's top) into
-``build/handoff`` and ``make handoff-1.0`` collects release 1.0 into
-``build/handoff_1.0``. On E7's build, at commit ``5c3ff90``, ``make handoff`` gave
-HANDOFF PASS with 22 files, its top's functional SDC equal to the one that E7's views
-step wrote and its top's LEF byte for byte release 1.0's (``runs/release_1.1.rst``). ``make lane-views`` still builds release 1.0's top from its own
-RTL and scripts, and ``make signoff`` builds and signs off both.
-
-The 32 new flip-flops are scan cells. The 16 ``pclk`` flops join chain 8 and the 16
-``clk_core`` flops join chain 6, the chain of the image register ``cfg_freeze``, ahead
-of that register. The chain lengths of release 1.1, from ``make sum-enable-scan``, are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - release 1.0
-     - release 1.1
-   * - 0, 1, 3, 4
-     - ``clk_core``
-     - 3,711
-     - 3,711
-   * - 2, 5, 7
-     - ``clk_core``
-     - 3,728
-     - 3,728
-   * - 6
-     - ``clk_core``
-     - 3,711
-     - 3,727
-   * - 8
-     - ``pclk``
-     - 134
-     - 150
-
-The shift through all nine chains passes on the final netlist (29,905 scan cells).
-
-Software that leaves a filter out with SUM_ENABLE should set FREEZE in the same apply
-and clear it only in a later apply after the filter is back, since a filter that is
-out keeps adapting on an error that no longer depends on its output (specification,
-"Filter sum and output"). A lane that never writes SUM_ENABLE behaves as release 1.0.
-
-Release 1.1 is commit ``5c3ff90``: run E7 (inputs of ``4292041``) gives SIGNOFF PASS in
-its release run (31 checks) and its record run (``runs/release_1.1.rst``). The ECO adds
-127 cells, 5 of them hold buffers on APB scan inputs, and routes only the nets on new
-cells or with M2 wiring over them; every other wire of release 1.0, the clock tree's
-included, is kept. On E7 every own check passes: flat setup +12.0 ps at SS and hold
-+7.4 ps at FF, the latest ``clk_core`` insertion at SS 590.6 ps (release 1.0 592.1 ps)
-with 80.0 ps of spread, scan shift through the nine chains above. Sign-off reads IR
-1.32% / 1.40% at full load and 264.9 mW. The timing figures above this section
-are release 1.0's.
+Release 1.1 (commit ``5c3ff90``) added SUM_ENABLE as an all-layer ECO on L20's routed
+top, with the tile of T11, and kept release 1.0's ports, pins, outline and LEF. Its
+record is ``runs/release_1.1.rst``. Releases 1.0 and 1.1 carry the two reset faults
+that release 1.2 mends (design review DR-23, DR-24).
 
 What was not run or checked
 ---------------------------
 
-* Release 1.1's ECO runs (E2 to E7) were built and signed off in L21's build folder;
-  E7 passed its release run there. Run E8, one uninterrupted ``make signoff`` from an
-  empty ``build/`` on a clean clone of commit ``be3e4f5``, rebuilt release 1.0 and then
-  the ECO (4 h 54.1 min, exit status 0) with SIGNOFF PASS at both levels and for the ECO's
-  configuration and every own check passing, with E7's figures; no release run was
-  made on E8's build. The tile runs in place of the ECO's power check are made on
-  release 1.0's top and bench, taken on the grounds that the tile and its stimulus are
-  unchanged, without a tile run on the patched bench.
-* L20's build was made stage by stage in a folder of its own, from a copy of L15's
-  build up to the top's route. Run L21, one uninterrupted ``make signoff`` from an
-  empty ``build/`` on the release inputs, made the same final netlists, views and GDS
-  (time stamps aside), passed sign-off at both levels and every own check, and its
-  ``make handoff`` passed with the same 22 files; no release run was made on it.
-* The clock insertion margin at SS is 2.9 ps (592.1 ps against 595 ps). The 6.2 ps by
-  which the top's latest registers moved since L14 is the M6 wire of
-  ``clk_trunk_4_net``; routing the trunk nets on M4 and M5 would take it back, and was
-  not tried.
-* Two channel nets (``net3116``, ``net3352``) read 305 and 299 ps of slew at SS against
-  320 ps: they kept M3 at the channel's edge, where the ECO's rule that keeps such nets
-  off M3 does not reach.
-* The power ratios of L20 used L15's 48 in-place runs of the T11 tile, reused because
-  the tile's database and sources had not changed; L21 made all 48 again from empty and
-  read the same figures. Sign-off's own power check read 153.0 mW at full load in L20
-  and L21, with each tile at the 9.05 mW of its own lighter run, and 264.9 mW in
-  L21-IR, with each tile at 16.04 mW.
-* ``make handoff`` ran on T11 and L20 (see Views).
+* L22's top: the full sign-off (DRC, LVS, IR, equivalence, crossings, clocks,
+  electrical and the rest), a release run and ``make handoff`` had not run when these
+  notes were written (Release 1.2). Its clock skew misses the limit by 1.7 ps.
+* The clocking tables, the power and IR tables, the scan-chain lengths and the
+  Liberty comparison of the top views in these notes are L20's; L22's own checks of
+  the same kind are summed up under Release 1.2 and in its run record.
+* A fall of ``presetn`` within about 3.3 ns before a ``pclk`` edge can be seen by the
+  request flops before the master sees PREADY low (Resets).
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The test enables of the clock
   gates are timed only by the flow (Timing views).

@@ -460,3 +460,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, 127 cells added
      - ``enc_lane/eco_sum_enable.rst``
+   * - L22
+     - ``enc_lane`` of release 1.2: RTL with SUM_ENABLE and the mended register-file resets, laid out by the flow from an empty ``build/``, with the tile rebuilt (sign-off PASS, T11's figures)
+     - routed, ECO, views; sign-off of the figure checks alone (``exceptions`` fails on a bound that matches no path; this commit's SDC passes it on L22); own checks pass except clock skew, 101.7 ps against 100; release run not finished at the commit, its ``clocks`` check fails (port skew 63.3 ps against 47.05 ps, clock slew 65.5 ps at TT)
+     - +2.9 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - die 138,608.1 um2
+     - ``enc_lane/release_1.2.rst``

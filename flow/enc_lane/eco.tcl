@@ -9,6 +9,456 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# clock taps
+# After routing, a few of the top's registers stood apart from the rest of the tree
+# (run L22, SS, 5_route.spef):
+# - Registers far from every leaf (reset copies of the tiles, rtop, the output stage's
+#   valid flags) hung on long leaf wires or behind the tree step's split buffers: clock
+#   slew 52 to 69 ps, where sign-off allows 60 ps at TT, and a slew made by wire reads
+#   about the same at TT as at SS (rtile[4] 66.6 ps here, 65.5 ps at TT in sign-off).
+# - The latest (u_filter_sum.sv5..6, g_delay[5].stored_valid) came at 588 ps, above the
+#   tiles' registers, so the spread from the earliest (spine copy 0, 487.6 ps) was
+#   100.6 ps against at most 100 ps.
+# - Of the 45 registers on port paths of clk_core (mean 500.4 ps), port_err_valid came
+#   at 582.4 ps and out_sample_valid at 566.8 ps, where sign-off allows 5% of the period
+#   (47 ps) from the mean of those registers at every corner.
+# Such a register, or the clock gate in front of it, gets its clock from a chain of one
+# to three new clock buffers beside it, fed from the net of the ungated clk_core tree
+# whose driver's arrival, with the wire and the chain, comes nearest the arrival wanted:
+# its own arrival brought into a window below the tiles' registers, and for registers on
+# port paths into a window around their mean, as far as setup allows. On L22's routed
+# database this made 14 taps, and with the new nets still without wires the top's
+# register arrivals read 492.7 to 567.0 ps and the moved clock pins' slews under 16 ps.
+
+# the clock port, gate or "none" that a cell's input comes from
+proc tap_clock_source {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return gated
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst $driver
+  }
+  return none
+}
+
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tap_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Registers on port paths: reached from an input port, or reaching an output port,
+# through combinational cells. Scan, test and reset ports are held or untimed in the
+# functional mode and are left out.
+proc tap_port_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {$port in {clk_core pclk presetn rst_core_n scan_en test_mode} || [string match scan_* $port] ||
+        [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" &&
+              [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# worst setup slacks of a cell's inputs and outputs but its clock pin, in ps
+proc tap_slacks {inst} {
+  set capture 1e9
+  set launch 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK} ||
+        [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set slack [get_property [tap_sta_pin $iterm] slack_max]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set launch [expr {min($launch, $slack)}]
+    } elseif {[$iterm isInputSignal]} {
+      set capture [expr {min($capture, $slack)}]
+    }
+  }
+  return [list $capture $launch]
+}
+
+# Finds the taps. Returns a list of {leaf_net tap_net stages x y target estimate pins},
+# with x and y in database units and times in ps.
+proc clock_taps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slew_limit $::env(LANE_TAP_SLEW)
+  set port_window $::env(LANE_TAP_PORT_WINDOW)
+  set buffer_delay $::env(LANE_TAP_BUFFER_DELAY)
+  set stage_delay $::env(LANE_TAP_STAGE_DELAY)
+  set reach $::env(LANE_TAP_REACH)
+  set margin $::env(LANE_TAP_SETUP_MARGIN)
+
+  # The top's registers of clk_core, and what moves each: its own clock pin where a
+  # buffer of the ungated tree drives it, or the clock pin of its clock gate where a
+  # buffer of that tree drives the gate. Others are reported and left.
+  set registers {}
+  set movers {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set registers [$inst getName] [list [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    set mover $iterm
+    set driver [tap_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set mover [[$driver getInst] findITerm CLK]
+      set driver [expr {[$mover getNet] eq "NULL" ? "NULL" : [tap_driver [$mover getNet]]}]
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [tap_clock_source [$driver getInst]] ne "clk_core"} {
+      dict set registers [$inst getName] [list [get_property $pin arrival_max_rise] [get_property $pin slew_max] NULL]
+      continue
+    }
+    set key "[[$mover getInst] getName]/[[$mover getMTerm] getName]"
+    if {![dict exists $movers $key]} {
+      dict set movers $key [list $mover {}]
+    }
+    dict set movers $key [list $mover [concat [lindex [dict get $movers $key] 1] [list [$inst getName]]]]
+  }
+
+  # window: from LANE_TAP_LATE above the middle of the tiles' registers down by
+  # LANE_TAP_SPREAD
+  set tile_arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == enc_tile"] -filter "name == clk_core"] {
+    get_property $pin arrival_max_rise}]
+  set tile_arrivals [lsort -real $tile_arrivals]
+  set tiles [expr {([lindex $tile_arrivals 0] + [lindex $tile_arrivals end]) / 2 + $::env(LANE_TILE_INSERTION)}]
+  set high [expr {$tiles + $::env(LANE_TAP_LATE)}]
+  set low [expr {$high - $::env(LANE_TAP_SPREAD)}]
+
+  # window around the mean of the registers on port paths
+  set port_registers {}
+  set sum 0.0
+  foreach name [tap_port_registers $block] {
+    if {[dict exists $registers $name]} {
+      dict set port_registers $name 1
+      set sum [expr {$sum + [lindex [dict get $registers $name] 0]}]
+    }
+  }
+  set port_mean [expr {[dict size $port_registers] ? $sum / [dict size $port_registers] : $tiles}]
+  set port_low [expr {max($low, $port_mean - $port_window)}]
+  set port_high [expr {min($high, $port_mean + $port_window)}]
+  if {$port_low > $port_high} {
+    utl::warn FLW 793 [format "port registers' window %.1f to %.1f ps lies outside the window %.1f to %.1f ps" \
+      [expr {$port_mean - $port_window}] [expr {$port_mean + $port_window}] $low $high]
+    set port_low [expr {$port_mean - $port_window}]
+    set port_high [expr {$port_mean + $port_window}]
+  }
+  utl::info FLW 790 [format "clock taps: tiles' registers %.1f ps, window %.1f to %.1f ps; %d registers on port paths, mean %.1f ps, window %.1f to %.1f ps" \
+    $tiles $low $high [dict size $port_registers] $port_mean $port_low $port_high]
+  dict for {name entry} $registers {
+    lassign $entry arrival slew fixed
+    lassign [expr {[dict exists $port_registers $name] ? [list $port_low $port_high] : [list $low $high]}] lo hi
+    if {$fixed eq "NULL" && ($slew > $slew_limit || $arrival < $lo || $arrival > $hi)} {
+      utl::warn FLW 796 [format "%s: arrival %.1f ps, clock slew %.1f ps, not on a buffer of the ungated tree" $name $arrival $slew]
+    }
+  }
+
+  # Clock pins that need a tap: a register over the slew limit, or registers outside
+  # their window. The shift keeps every register of the pin in its window where it can,
+  # and within what setup allows: a clock that comes earlier takes time from the paths
+  # that the register (or gate) captures, one that comes later from those that it
+  # launches. Each keeps LANE_TAP_SETUP_MARGIN, or what it has where that is less. Hold
+  # is repaired after the taps.
+  set chosen {}
+  dict for {key entry} $movers {
+    lassign $entry mover names
+    set pin_arrival [get_property [tap_sta_pin $mover] arrival_max_rise]
+    set gate [expr {[[$mover getInst] getName] ni $names}]
+    set need_low -1e9
+    set need_high 1e9
+    set worst_slew 0
+    set port 0
+    lassign [expr {$gate ? [tap_slacks [$mover getInst]] : {1e9 1e9}}] capture launch
+    foreach name $names {
+      lassign [dict get $registers $name] arrival slew
+      set on_port [dict exists $port_registers $name]
+      set port [expr {$port || $on_port}]
+      lassign [expr {$on_port ? [list $port_low $port_high] : [list $low $high]}] lo hi
+      set need_low [expr {max($need_low, $lo + 5 - $arrival)}]
+      set need_high [expr {min($need_high, $hi - 5 - $arrival)}]
+      if {!$gate} {
+        set worst_slew [expr {max($worst_slew, $slew)}]
+      }
+      lassign [tap_slacks [$block findInst $name]] c l
+      set capture [expr {min($capture, $c)}]
+      set launch [expr {min($launch, $l)}]
+    }
+    if {$worst_slew <= $slew_limit && $need_low <= 5 && $need_high >= -5} {
+      continue
+    }
+    set setup_low [expr {min(0.0, $margin - $capture)}]
+    set setup_high [expr {max(0.0, $launch - $margin)}]
+    if {$need_low > $need_high} {
+      utl::warn FLW 797 [format "%s: its registers span more than their window" $key]
+      set need_low [expr {($need_low + $need_high) / 2}]
+      set need_high $need_low
+    }
+    set shift [expr {min(max(0.0, $need_low), $need_high)}]
+    if {$shift < $setup_low || $shift > $setup_high} {
+      utl::warn FLW 795 [format "%s: setup allows a shift of %.1f to %.1f ps, the window wants %.1f ps" $key $setup_low $setup_high $shift]
+      set shift [expr {min(max($shift, $setup_low), $setup_high)}]
+    }
+    set earliest [expr {$pin_arrival + min($shift, max($need_low, $setup_low))}]
+    set latest [expr {$pin_arrival + max($shift, min($need_high, $setup_high))}]
+    set target [expr {$pin_arrival + $shift}]
+    lassign [[$mover getInst] getLocation] x y
+    dict lappend chosen [[$mover getNet] getName] [list $x $y $mover $target $earliest $latest]
+    utl::info FLW 791 [format "%s (%d registers%s): clock pin %.1f ps, clock slew %.1f ps, setup slack %.1f ps captured and %.1f ps launched, wants %.1f ps (%.1f to %.1f)" \
+      $key [llength $names] [expr {$port ? ", on a port path" : ""}] $pin_arrival $worst_slew $capture $launch $target $earliest $latest]
+  }
+
+  # nets of the ungated clk_core tree that may feed a tap: every net from the movers
+  # up to the roots, without the tiles' tree and trunk, the delay chains and nets that
+  # reach a tile
+  set candidates {}
+  set pending {}
+  dict for {key entry} $movers {
+    lappend pending [[lindex $entry 0] getNet]
+  }
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [tap_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
+      lappend pending [$input getNet]
+    }
+    if {[regexp {^(clk_(trunk|tile)_|delaynet_)} [$net getName]]} {
+      continue
+    }
+    set tile 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set tile 1
+      }
+    }
+    if {$tile} {
+      continue
+    }
+    dict set candidates [$net getName] [list [[$driver getInst] getLocation] [get_property [tap_sta_pin $driver] arrival_max_rise]]
+  }
+
+  # Clock pins of one net within 10 um whose targets lie within 8 ps share a tap, fed from the candidate and with the
+  # number of buffers (one to three) whose estimate comes nearest their target: the
+  # driver's arrival, the wire (Elmore, 0.003 ps/um2, with 0.1 ps/um more load on the
+  # driver), LANE_TAP_BUFFER_DELAY for the last buffer and LANE_TAP_STAGE_DELAY for each
+  # one before it, read off the routed tree's BUFx12f stages.
+  set taps {}
+  dict for {leaf entries} $chosen {
+    set groups {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry x y iterm target
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs($gx - $x) + abs($gy - $y) <= 10 * $dbu && abs([lindex $members 0 3] - $target) <= 8} {
+          lset groups $i [list $gx $gy [concat $members [list $entry]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $entry]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set sx 0
+      set sy 0
+      set st 0.0
+      set group_earliest -1e9
+      set group_latest 1e9
+      foreach entry $members {
+        lassign $entry x y iterm target earliest latest
+        incr sx $x
+        incr sy $y
+        set st [expr {$st + $target}]
+        set group_earliest [expr {max($group_earliest, $earliest)}]
+        set group_latest [expr {min($group_latest, $latest)}]
+      }
+      set n [llength $members]
+      set cx [expr {$sx / $n}]
+      set cy [expr {$sy / $n}]
+      set target [expr {$st / $n}]
+      if {$group_earliest > $group_latest} {
+        set group_earliest $target
+        set group_latest $target
+      }
+      set best {}
+      dict for {name candidate} $candidates {
+        lassign $candidate location arrival
+        lassign $location dx dy
+        set distance [expr {double(abs($dx - $cx) + abs($dy - $cy)) / $dbu}]
+        if {$distance > $reach} {
+          continue
+        }
+        for {set stages 1} {$stages <= 3} {incr stages} {
+          set estimate [expr {$arrival + $buffer_delay + ($stages - 1) * $stage_delay + 0.003 * $distance * $distance + 0.1 * $distance}]
+          set score [expr {abs($estimate - $target) + 0.05 * $distance + 3 * ($stages - 1)}]
+          if {$estimate < $group_earliest || $estimate > $group_latest} {
+            set score [expr {$score + 1000}]
+          }
+          if {$best eq {} || $score < [lindex $best 0]} {
+            set best [list $score $name $stages $estimate]
+          }
+        }
+      }
+      if {$best eq {}} {
+        utl::warn FLW 794 "no clock net within $reach um of [join [lmap entry $members {[[lindex $entry 2] getInst] getName}] {, }]"
+        continue
+      }
+      lassign $best score name stages estimate
+      if {$score >= 1000} {
+        utl::warn FLW 798 [format "%s: no tap within %.1f to %.1f ps; nearest %.1f ps" \
+          [join [lmap entry $members {[[lindex $entry 2] getInst] getName}] {, }] $group_earliest $group_latest $estimate]
+      }
+      lappend taps [list $leaf $name $stages $cx $cy $target $estimate [lmap entry $members {lindex $entry 2}]]
+    }
+  }
+  return $taps
+}
+
+# Builds the taps: a chain of one to three clock buffers each, placed at its clock pins'
+# centre (legalized with the ECO's other cells), their nets of type CLOCK.
+proc insert_clock_taps {taps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(LANE_CLOCK_BUFFER)]
+  set count 0
+  foreach tap $taps {
+    lassign $tap leaf source stages x y target estimate iterms
+    while {[$block findInst eco_clock_$count] ne "NULL"} {
+      incr count
+    }
+    set name eco_clock_$count
+    set input [$block findNet $source]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set cell [expr {$stage == $stages ? $name : "${name}_stage$stage"}]
+      set inst [odb::dbInst_create $block $master $cell]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${cell}_net]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      set input $output
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    utl::info FLW 792 [format "%s at %.1f, %.1f um, %d buffers from %s (was %s), estimate %.1f ps for %.1f ps: %s" $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $stages $source $leaf $estimate $target \
+      [join [lmap iterm $iterms {[$iterm getInst] getName}] {, }]]
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+# settings of the clock taps
+# LANE_TAP_SLEW: clock slew at SS over which a register gets a tap, 8 ps under the
+# limit of 60 ps at TT, which routed wires reach alike at both corners.
+# LANE_TAP_LATE and LANE_TAP_SPREAD: the window of arrivals runs from 15 ps above the
+# middle of the tiles' registers (about their latest) down by 88 ps, which leaves 12 ps
+# of the 100 ps spread for the ECO's reroute and sign-off's extraction (L22: +2 to +3 ps
+# from the routed estimate to sign-off's at both ends).
+# LANE_TAP_PORT_WINDOW: registers on port paths are held within 25 ps of their mean,
+# where sign-off allows 47 ps.
+# LANE_TAP_SETUP_MARGIN: setup slack that a move must leave.
+# LANE_TAP_BUFFER_DELAY and LANE_TAP_STAGE_DELAY: a BUFx12f of SLVT at SS with a few
+# loads beside it, and with one buffer beside it (14.2 to 14.5 ps on the routed tree's
+# delay chains).
+# LANE_TAP_REACH: farthest that a tap's buffer may stand from the net that feeds it.
+array set lane_tap_defaults {
+  LANE_TAP_SLEW 52
+  LANE_TAP_LATE 15
+  LANE_TAP_SPREAD 88
+  LANE_TAP_PORT_WINDOW 25
+  LANE_TAP_SETUP_MARGIN 10
+  LANE_TAP_BUFFER_DELAY 16
+  LANE_TAP_STAGE_DELAY 14
+  LANE_TAP_REACH 65
+}
+foreach {name value} [array get lane_tap_defaults] {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -58,46 +508,11 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 utl::info FLW 764 "[dict size $marked] signal nets in the router's markers"
 
-# register clock pins over the clock slew limit
-# The tree's leaf nets reach registers up to 60 um from their buffer, but a leaf whose
-# loads lie on both sides of its buffer runs much more wire than that: in run L12 one such
-# leaf spanned 172 um, and after routing its far registers and a few others saw up to
-# 113 ps of clock slew at SS (rtile[10], out_sample_valid, the valid registers of spine
-# copy 1), where the limit is 60 ps at TT and TT reads about 0.8 of SS. Each register
-# clock pin over 70 ps at SS gets a clock buffer beside it on the same leaf net, shared
-# by such pins within 10 um of each other.
-set clock_slew_limit [sta::time_sta_ui 70e-12]
-set slow_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_slew_limit} {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend slow_clock_pins [[$iterm getNet] getName] [list $x $y $pin]
-  }
-}
-set clock_groups {}
-dict for {name entries} $slow_clock_pins {
-  set groups {}
-  foreach entry [lsort -integer -index 0 $entries] {
-    lassign $entry x y pin
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] gx gy pins
-      if {abs($gx - $x) + abs($gy - $y) <= 10 * $dbu} {
-        lset groups $i [list $gx $gy [concat $pins [list $pin]]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $x $y [list $pin]]
-    }
-  }
-  foreach group $groups {
-    lappend clock_groups [list $name {*}$group]
-  }
-}
-utl::info FLW 778 "[llength $clock_groups] clock buffers for [tcl::mathop::+ 0 {*}[lmap entries [dict values $slow_clock_pins] {llength $entries}]] register clock pins over 70 ps at SS"
+# clock taps (procedures at the end of the header above): registers over LANE_TAP_SLEW
+# of clock slew at SS, or outside the window of arrivals, get clock buffers of their
+# own fed from the tree
+set clock_taps [clock_taps]
+utl::info FLW 778 "[llength $clock_taps] clock taps"
 
 # data pins over the slew limit
 # Loads that the routed wires bring within 20% of the slew limit at SS (run L12: 9 pins
@@ -224,7 +639,7 @@ utl::info FLW 784 "[llength $weak_drivers] weak drivers of long nets become BUFx
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
+if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   foreach entry $weak_drivers {
     lassign $entry driver master
@@ -257,27 +672,7 @@ if {[llength $bare] || [llength $clock_groups] || [dict size $slew_loads] || [ll
     }
     utl::info FLW 762 "buffered $name"
   }
-  set count 0
-  foreach group $clock_groups {
-    lassign $group name x y pins
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-      incr sum_x $px
-      incr sum_y $py
-    }
-    set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
-    insert_buffer -buffer_cell $::env(LANE_CLOCK_BUFFER) -load_pins $pins -location $location \
-      -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
-    foreach net [$block getNets] {
-      if {[string match eco_clock_${count}_net* [$net getName]]} {
-        $net setSigType CLOCK
-      }
-    }
-    utl::info FLW 779 "eco_clock_$count on $name: [join [lmap pin $pins {get_full_name $pin}] {, }]"
-    incr count
-  }
+  insert_clock_taps $clock_taps
 
   # Routed wires over the slew limit get a repeater halfway between their driver and
   # the loads that see the slew. The resizer times every net that an edit touches with

@@ -44,16 +44,11 @@ proc tap_clock_source {inst} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [tap_driver $net]
     if {$driver eq "NULL"} {
       return none
     }
-    set inst $driver
+    set inst [$driver getInst]
   }
   return none
 }

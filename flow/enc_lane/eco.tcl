@@ -393,6 +393,7 @@ proc insert_clock_taps {taps} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(LANE_CLOCK_BUFFER)]
   set count 0
+  set leaves {}
   foreach tap $taps {
     lassign $tap leaf source stages x y target estimate iterms
     while {[$block findInst eco_clock_$count] ne "NULL"} {
@@ -418,7 +419,37 @@ proc insert_clock_taps {taps} {
     utl::info FLW 792 [format "%s at %.1f, %.1f um, %d buffers from %s (was %s), estimate %.1f ps for %.1f ps: %s" $name \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $stages $source $leaf $estimate $target \
       [join [lmap iterm $iterms {[$iterm getInst] getName}] {, }]]
+    lappend leaves $leaf
     incr count
+  }
+
+  # A leaf whose every load moved is removed with its buffer, and so on up the tree
+  # while a net is left without loads. Left in place, such a net has a driver and no
+  # guide, and the detailed router stops on it (DRT-0222 on clk_split_94225/Y and
+  # delaybuf_1_clk_core4212/Y in L23's first ECO).
+  set ::tap_removed_nets {}
+  foreach name [lsort -unique $leaves] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      utl::info FLW 799 "[$driver getName] and [$net getName] are removed: no load is left"
+      lappend ::tap_removed_nets [$net getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
   }
   global_connect
   return $count
@@ -668,6 +699,9 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
     utl::info FLW 762 "buffered $name"
   }
   insert_clock_taps $clock_taps
+  foreach name $::tap_removed_nets {
+    dict unset marked $name
+  }
 
   # Routed wires over the slew limit get a repeater halfway between their driver and
   # the loads that see the slew. The resizer times every net that an edit touches with

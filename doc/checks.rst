@@ -447,12 +447,12 @@ line gives the judged figures, here from a development run:
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The skew check runs at slow only. It takes every edge-triggered register that
-``clk_core`` reaches, in the top and in every tile, behind clock gates too, and
-leaves the ``pclk`` registers out. The insertion delay of a register is the late
+The skew check runs at the corner given (slow by default). It takes every
+edge-triggered register that ``clk_core`` reaches, in the top and in every tile,
+behind clock gates too, and leaves the ``pclk`` registers out. The insertion delay of a register is the late
 arrival of the rising clock edge at its clock pin, counted from the ``clk_core``
 port with the driving cell and the 5% late derate of the SDC. Every register of
-the lane is rising-edge triggered. The report ``clock_skew_slow.rpt`` gives the
+the lane is rising-edge triggered. The report ``clock_skew_CORNER.rpt`` gives the
 count, minimum, maximum, mean and spread for the top's own registers and for each
 tile instance, the same over all of them, and the 10 latest and 10 earliest clock
 pins.
@@ -476,7 +476,8 @@ Running
         --tile-netlist build/enc_tile/results/6_final.v \
         --tile-spef build/enc_tile/views/enc_tile_slow.spef --no-top-spef
 
-``make flat-timing`` runs slow and fast, and ``make clock-skew`` runs slow.
+``make flat-timing`` runs slow and fast, and ``make clock-skew`` runs slow, typical and
+fast, with the same limits at each.
 ``--tile-netlist``, ``--tile-spef``, ``--top-netlist`` and ``--top-spef`` replace the
 defaults, and ``--max-insertion`` and ``--max-spread`` (in ps) change the limits.
 ``--no-top-spef`` reads no top parasitics, so that a netlist of an earlier stage

@@ -447,15 +447,15 @@ line gives the judged figures, here from a development run:
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The skew check runs at the corner given (slow by default). It takes every edge-
-triggered register that ``clk_core`` reaches, in the top and in every tile, behind
-clock gates too, and leaves the ``pclk`` registers out. The insertion delay of a
-register is the late arrival of the rising clock edge at its clock pin, counted from
-the ``clk_core`` port with the driving cell and the 5% late derate of the SDC. Every
-register of the lane is rising-edge triggered. The report ``clock_skew_CORNER.rpt``
-gives the count, minimum, maximum, mean and spread for the top's own registers and
-for each tile instance, the same over all of them, and the 10 latest and 10 earliest
-clock pins.
+The skew check runs at the corner given (slow by default). It takes every
+edge-triggered register that ``clk_core`` reaches, in the top and in every tile,
+behind clock gates too, and leaves the ``pclk`` registers out. The insertion delay
+of a register is the late arrival of the rising clock edge at its clock pin, counted
+from the ``clk_core`` port with the driving cell and the 5% late derate of the SDC.
+Every register of the lane is rising-edge triggered. The report
+``clock_skew_CORNER.rpt`` gives the count, minimum, maximum, mean and spread for the
+top's own registers and for each tile instance, the same over all of them, and the
+10 latest and 10 earliest clock pins.
 
 The specification limits the insertion delay to 595 ps at every register and the
 spread to 100 ps across both levels. The check also fails when no ``clk_core``

@@ -306,11 +306,16 @@ proc clock_taps {} {
     dict set candidates [$net getName] [list [[$driver getInst] getLocation] [get_property [tap_sta_pin $driver] arrival_max_rise]]
   }
 
-  # Clock pins of one net within 10 um whose targets lie within 8 ps share a tap, fed from the candidate and with the
-  # number of buffers (one to three) whose estimate comes nearest their target: the
-  # driver's arrival, the wire (Elmore, 0.003 ps/um2, with 0.1 ps/um more load on the
-  # driver), LANE_TAP_BUFFER_DELAY for the last buffer and LANE_TAP_STAGE_DELAY for each
-  # one before it, read off the routed tree's BUFx12f stages.
+  # Clock pins of one net within 10 um whose targets lie within 8 ps share a tap, fed
+  # from the candidate and with the number of buffers whose estimate comes nearest
+  # their target: the driver's arrival, the wire (Elmore, 0.005 ps/um2, with 0.1 ps/um
+  # more load on its driver), LANE_TAP_BUFFER_DELAY for the last buffer and
+  # LANE_TAP_STAGE_DELAY for each one before it, read off the routed tree's BUFx12f
+  # stages. A tap farther than LANE_TAP_NEAR from its source has two or three buffers,
+  # the first beside the source's driver, so that the long wire hangs on a buffer of its
+  # own: in L23's first ECO three single buffers hung up to 60 um of wire on a leaf of
+  # 21 registers, and its far registers saw 106 ps of clock slew at SS
+  # (u_loop_delay.read_index[0], 33 ps later than before, -13 ps of setup).
   set taps {}
   dict for {leaf entries} $chosen {
     set groups {}
@@ -360,8 +365,8 @@ proc clock_taps {} {
         if {$distance > $reach} {
           continue
         }
-        for {set stages 1} {$stages <= 3} {incr stages} {
-          set estimate [expr {$arrival + $buffer_delay + ($stages - 1) * $stage_delay + 0.003 * $distance * $distance + 0.1 * $distance}]
+        for {set stages [expr {$distance <= $::env(LANE_TAP_NEAR) ? 1 : 2}]} {$stages <= 3} {incr stages} {
+          set estimate [expr {$arrival + $buffer_delay + ($stages - 1) * $stage_delay + 0.005 * $distance * $distance + 0.1 * $distance}]
           set score [expr {abs($estimate - $target) + 0.05 * $distance + 3 * ($stages - 1)}]
           if {$estimate < $group_earliest || $estimate > $group_latest} {
             set score [expr {$score + 1000}]
@@ -386,8 +391,9 @@ proc clock_taps {} {
   return $taps
 }
 
-# Builds the taps: a chain of one to three clock buffers each, placed at its clock pins'
-# centre (legalized with the ECO's other cells), their nets of type CLOCK.
+# Builds the taps: a chain of one to three clock buffers each, the first beside the
+# source's driver where there are more than one, the rest at the clock pins' centre
+# (legalized with the ECO's other cells), their nets of type CLOCK.
 proc insert_clock_taps {taps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -404,7 +410,12 @@ proc insert_clock_taps {taps} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set cell [expr {$stage == $stages ? $name : "${name}_stage$stage"}]
       set inst [odb::dbInst_create $block $master $cell]
-      $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+      if {$stage == 1 && $stages > 1} {
+        lassign [[[tap_driver $input] getInst] getLocation] sx sy
+        $inst setLocation $sx $sy
+      } else {
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+      }
       $inst setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${cell}_net]
       $output setSigType CLOCK
@@ -468,7 +479,8 @@ proc insert_clock_taps {taps} {
 # LANE_TAP_BUFFER_DELAY and LANE_TAP_STAGE_DELAY: a BUFx12f of SLVT at SS with a few
 # loads beside it, and with one buffer beside it (14.2 to 14.5 ps on the routed tree's
 # delay chains).
-# LANE_TAP_REACH: farthest that a tap's buffer may stand from the net that feeds it.
+# LANE_TAP_REACH: farthest that a tap's buffer may stand from the net that feeds it;
+# LANE_TAP_NEAR: farthest from its source that a single buffer may serve.
 array set lane_tap_defaults {
   LANE_TAP_SLEW 52
   LANE_TAP_LATE 15
@@ -478,6 +490,7 @@ array set lane_tap_defaults {
   LANE_TAP_BUFFER_DELAY 16
   LANE_TAP_STAGE_DELAY 14
   LANE_TAP_REACH 65
+  LANE_TAP_NEAR 15
 }
 foreach {name value} [array get lane_tap_defaults] {
   if {![info exists ::env($name)]} {

@@ -2,19 +2,19 @@ name,figure,value
 enc_lane,bench_msym_per_s,1062.7
 enc_lane,bench_residual_first,90.27
 enc_lane,bench_residual_last,5.14
-enc_lane,cell_area_um2,1961.61
+enc_lane,cell_area_um2,1970.14
 enc_lane,core_area_um2,138001
 enc_lane,die_area_um2,138608
 enc_lane,excepted_endpoints,656
-enc_lane,exceptions,15
-enc_lane,hold_slack_ns,0.007538
-enc_lane,max_delays_ns,15.082
+enc_lane,exceptions,14
+enc_lane,hold_slack_ns,0.005854
+enc_lane,max_delays_ns,10.941
 enc_lane,period_ns,0.941
-enc_lane,power_mw,264.844
-enc_lane,setup_slack_ns,0.002882
+enc_lane,power_mw,265.14
+enc_lane,setup_slack_ns,0.008999
 enc_lane,synth_cells,8611
 enc_lane,timed_endpoints,11338
-enc_lane,wire_length_um,237348
+enc_lane,wire_length_um,237762
 enc_lane_sum_enable,bench_msym_per_s,1062.7
 enc_lane_sum_enable,bench_residual_first,90.27
 enc_lane_sum_enable,bench_residual_last,5.14

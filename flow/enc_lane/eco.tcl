@@ -850,6 +850,16 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
   }
   set nets [dict merge $nets $marked]
 
+  # A leaf that lost clock pins to a tap keeps its wire to them unless it is routed
+  # again: in L23's second ECO the old wire of clknet_2_2__leaf_clk_root_centre_net_regs
+  # still reached rtile[5]/CLK, which sign-off read as a short to eco_clock_10_net on M1.
+  foreach tap $clock_taps {
+    set leaf [$block findNet [lindex $tap 0]]
+    if {$leaf ne "NULL"} {
+      dict set nets [$leaf getName] $leaf
+    }
+  }
+
   # nets across a row of tiles
   # Signals between the south or north pins and the middle channel cross a row of tiles
   # through the channel between two tile columns, which has no rows; the tile blocks M1

@@ -477,7 +477,7 @@ Running
         --tile-spef build/enc_tile/views/enc_tile_slow.spef --no-top-spef
 
 ``make flat-timing`` runs slow and fast, and ``make clock-skew`` runs slow, typical and
-fast, with the same limits at each.
+fast. The limits apply at slow; typical and fast are reported with no limit.
 ``--tile-netlist``, ``--tile-spef``, ``--top-netlist`` and ``--top-spef`` replace the
 defaults, and ``--max-insertion`` and ``--max-spread`` (in ps) change the limits.
 ``--no-top-spef`` reads no top parasitics, so that a netlist of an earlier stage

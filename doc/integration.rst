@@ -8,11 +8,11 @@ follows from the tile. With the tile of run T11 (50.760 x 122.040 um) the lane i
 507.276 x 273.240 um.
 
 This is release 1.2. Its top is laid out from RTL that holds the SUM_ENABLE register
-and the mended resets of the register file (run L22), on the tile of T11. The figures
-of run L22 are gathered under Release 1.2. Figures elsewhere in these notes come from
+and the mended resets of the register file (run L23), on the tile of T11. The figures
+of run L23 are gathered under Release 1.2. Figures elsewhere in these notes come from
 tile run T11, which L22 rebuilt with the same results, and from top run L20 (release
 1.0), which has the same floorplan, clock plan, power grid and flow, unless another
-run is named. They were not measured again on L22 unless that section says so.
+run is named. They were not measured again on L23 unless that section says so.
 
 Views
 -----
@@ -615,20 +615,19 @@ Release 1.2
 
 Release 1.2 lays the top out from RTL that holds SUM_ENABLE and the mended resets of
 the register file (design review DR-23, DR-24), by the same flow, floorplan, clock plan
-and power grid as release 1.0 (run L22). The tile is T11's, rebuilt from its inputs
-in L22 with T11's sign-off figures. The top's ports and outline are those of release
-1.0.
+and power grid as release 1.0 (run L23). The tile is T11's, rebuilt from its inputs
+with T11's sign-off figures. The top's ports and outline are those of release 1.0.
 
-L22's top is routed and its views are written in ``build/enc_lane/views``. A sign-off
-run of its figure checks alone reads setup +2.9 ps at SS and hold +7.5 ps at FF on the
-tile views and 264.84 mW at full load. The own checks on it read flat setup +2.9 ps
-at SS, clock insertion 489.8 to 591.5 ps at SS with a spread of 101.7 ps (over the
-100 ps limit), 96.7% of flip-flops behind clock gates, 0.3% SLVT cells, idle and
-partial load at 4.0% and 16.2% of full load, and scan shift through all nine chains
-(29,905 cells). Sign-off's clocks check fails on it (port skew of ``port_err_valid``
-63.3 ps against 47.05 ps at SS, clock slew of 65.5 ps at TT on ``rtile[4]``). Its full
-sign-off and hand-off had not ended when these notes were written, so the top's other figures in these notes are those of L20 (release 1.0) and
-E7 (release 1.1).
+L23's ECO stage gives registers that stand far from the clock tree (reset copies of the
+tiles, ``rtop``, valid flags of the output stage and the spine, ``port_err_valid``) and
+one clock gate of spine copy 0 clock buffers of their own, 32 in 14 taps, fed from the
+tree where the arrival fits. The views in ``build/enc_lane/views`` carry them. Sign-off
+of L23 reads setup +7.8 ps at SS and hold +8.8 ps at FF on the tile views and
+265.13 mW at full load. The own checks read flat setup +7.8 ps at SS and hold +2.4 ps
+at FF, clock insertion 489.4 to 576.9 ps at SS with a spread of 87.5 ps, 96.7% of
+flip-flops behind clock gates, 0.3% SLVT cells, idle and partial load at 4.1% and
+16.3% of full load, and scan shift through all nine chains (29,905 cells). Its release run passes every check that had reported when
+these notes were written (DRC had not), and ``make handoff`` gives HANDOFF PASS.
 
 Release 1.1 (commit ``5c3ff90``) added SUM_ENABLE as an all-layer ECO on L20's routed
 top, with the tile of T11, and kept release 1.0's ports, pins, outline and LEF. Its
@@ -638,11 +637,8 @@ that release 1.2 mends (design review DR-23, DR-24).
 What was not run or checked
 ---------------------------
 
-* L22's top: the full sign-off (DRC, LVS, IR, equivalence, crossings, clocks,
-  electrical and the rest), a release run and ``make handoff`` had not run when these
-  notes were written (Release 1.2). Its clock skew misses the limit by 1.7 ps.
 * The clocking tables, the power and IR tables, the scan-chain lengths and the
-  Liberty comparison of the top views in these notes are L20's; L22's own checks of
+  Liberty comparison of the top views in these notes are L20's; L23's own checks of
   the same kind are summed up under Release 1.2 and in its run record.
 * A fall of ``presetn`` within about 3.3 ns before a ``pclk`` edge can be seen by the
   request flops before the master sees PREADY low (Resets).

@@ -4,8 +4,9 @@ Release 1.2: resets of the register file, and the top laid out again
 Release 1.1's top carried two faults where the resets meet the clock crossing, and so
 did release 1.0's. Both need RTL changes, so the top was laid out again from RTL that
 holds the mend and SUM_ENABLE (run L22), on the tile of T11 rebuilt from its inputs.
-The ECO of release 1.1 is no longer built (its patches and scripts run at commit
-``5c3ff90``).
+Run L23 built the top again from synthesis with the final SDC and with clock taps in
+the ECO stage, which mend L22's three clock misses; L23 is release 1.2's top. The ECO
+of release 1.1 is no longer built (its patches and scripts run at commit ``5c3ff90``).
 
 The faults
 ----------
@@ -53,8 +54,8 @@ modes: sign-off holds ``test_mode``, and the timer does not trace the synchroniz
 set arc, so ``presetn``'s own path to PREADY is not timed. The SDC now applies the
 bound to ``test_mode`` in the flow only, which gives the flow the same constraints.
 On L22's databases, ``signoff run signoff/enc_lane.toml --only sdc,exceptions,constrained``
-with that SDC passes those checks (14 exceptions, 656 excepted endpoints). The change
-of file makes ``make`` rebuild the top, and that rebuild was not run.
+with that SDC passes those checks (14 exceptions, 656 excepted endpoints). Run L23
+rebuilt the top with it.
 
 Tests before and after
 ----------------------
@@ -181,18 +182,161 @@ The skew is the spread from spine copy 0 and the reset copies of tiles 14 and 15
 ``u_output_stage.g_delay[5].stored_valid`` (591.4 to 591.5 ps), the same latest
 registers as in L20 (592.1 ps). L20's earliest register was 511.0 ps.
 
+Run L23: clock taps in the ECO stage
+------------------------------------
+
+L23 rebuilt the top from synthesis with the SDC of commit ``95f06e2`` and the ECO
+stage's clock taps, on the tile of L22 (its stages up to date, same inputs). Synthesis,
+floorplan, placement (317 s), the tree (300 s) and routing (5,636 s) gave a routed
+database byte-identical to L22's: the router's rounds read 6,880, 1,569, 1,153, 188,
+91, 40, 10, 3 and 0 as in L22.
+
+The three clock misses of L22 all came from registers that stand apart from the tree
+(at SS on L22's routed database, before its ECO):
+
+* clock slew over 52 ps on ten registers far from every leaf (reset copies of the
+  tiles, ``rtop``, valid flags of the output stage and the spine), up to 69.0 ps on
+  ``u_output_stage.g_delay[3].stored_valid`` and 66.6 ps on ``rtile[4]``, where sign-off
+  read 65.5 ps at TT: a slew made by wire reads about the same at TT as at SS, so the
+  ECO's old rule, a buffer for a clock pin over 70 ps at SS, never fired;
+* the latest registers, ``u_filter_sum.sv5..6`` and ``g_delay[5].stored_valid`` at
+  588 ps behind the tree step's split buffer ``clk_split_94225``, 23 ps after the
+  middle of the tiles' registers, so the spread to spine copy 0 (487.6 ps) was 100.6 ps;
+* of the 45 registers on port paths of ``clk_core`` (mean 500.4 ps), ``port_err_valid``
+  at 582.4 ps and ``out_sample_valid`` at 566.8 ps, behind split buffers too.
+
+The ECO stage now gives such a register, or the clock gate in front of it, a chain of
+one to three clock buffers beside it, fed from the net of the ungated tree whose
+arrival, with the wire and the chain, comes nearest the arrival wanted, within what
+setup allows (``flow/enc_lane/eco.tcl``, clock taps). A probe of it on L22's routed
+database made 14 taps and, with the new nets not yet routed, read the top's register
+arrivals at 492.7 to 567.0 ps and the moved clock pins' slews under 16 ps.
+``port_err_valid`` is held at 533 ps by its capture path from ``err_valid`` (59.2 ps
+of setup slack, three hold buffers from the tree step).
+
+The first ECO of L23 stopped in detailed routing on two drivers left without loads
+and without guides::
+
+    [ERROR DRT-0222] Pin delaybuf_1_clk_core4212/Y is not visited by any guide
+    [ERROR DRT-0222] Pin clk_split_94225/Y is not visited by any guide
+
+The stage now removes a leaf whose every load moved, with its buffers up the tree
+while a net is left without loads (``clk_split_94225``, ``delaybuf_1_clk_core4212`` and
+``delaybuf_0_clk_core4211``), and the stage was run again.
+
+The second ECO ended clean in five rounds (7,735, 1,184, 912, 101, 0; 2,806 s), and a
+figure run on it (``--only`` the figure checks and ``clocks``) passed port skew at every
+corner but read::
+
+    fail setup/func/SS: -0.012959 ns (at least 0), u_loop_delay.read_index[0]$_DFF_P_/QN to spine_dsym[57]$_DFF_P_/D
+    fail hold/func/FF: -0.013929 ns (at least 0), u_loop_delay.g_entry[11].stored[9]$_DFF_P_/QN to rtile[13]$_DFF_P_/SI
+    fail slew/func/TT: 109.43 ps (at most 60), u_loop_delay.bypass$_DFF_P_/CLK; 14 of 1829 pins over
+
+Three single-buffer taps hung up to 60 um of wire on
+``clknet_2_0__leaf_clk_root_centre_net_regs``, a leaf of 21 registers, whose far
+registers then saw 106 ps of clock slew at SS (``u_loop_delay.read_index[0]`` 33 ps
+later than before). A tap farther than 15 um from its source now starts with a buffer
+beside the source's driver, so that its long wire hangs on a buffer of its own, and the
+estimate's wire term is 0.005 ps/um2.
+
+The third ECO (15 rounds to 0, 2,807 s) read setup +9.0 ps at SS and hold +5.9 ps at FF
+and passed ``clocks`` at every corner, but sign-off's routing check found one short::
+
+    fail shorts: 1 shorts: clknet_2_2__leaf_clk_root_centre_net_regs to eco_clock_10_net on V1 at 331.713 128.435 um
+
+The leaf that had clocked ``rtile[5]`` kept its wire to that pin, since the stage routes
+again only the nets of changed cells and the clock nets keep their wires. The leaves
+that lose pins to a tap are now routed again too, and the fourth ECO is L23's.
+
+L23's ECO stage made the same 14 taps (32 buffers in all, three buffers removed with
+the leaves they drove), made 479 weak drivers strong, resized 97 cells to end setup
+repair at +8.0 ps on the estimate, inserted 102 hold buffers, and routed again every
+wire but 617 kept clock nets. Its detailed routing cleared its violations in seven
+rounds (7,528, 1,182, 841, 70, 15, 15, 0) in 3,090 s.
+
+==============================  ===================  ==========================================
+part                            time                 result
+==============================  ===================  ==========================================
+top, synthesis to route         13:33 to 15:18       place 317 s, tree 300 s, route 5,636 s;
+                                                     routed database equal to L22's
+first ECO                       15:19 to 16:00       stopped in detailed routing (DRT-0222)
+second ECO to views             16:04 to 16:58       ECO 2,806 s; clock slew and slack fail
+third ECO to views              17:02 to 17:55       ECO 2,807 s; one short
+fourth ECO to views (L23)       18:03 to 19:00       ECO 3,090 s, final 112 s, views 328 s
+tile release run                13:46 to 14:10       SIGNOFF PASS (28 checks, T11's figures)
+top figure run                  19:00 to 19:02       8 checks pass
+top release run                 from 19:02           all reported checks pass; DRC not reported at this commit
+own checks                      from 19:00           all that ended pass
+==============================  ===================  ==========================================
+
+Sign-off of L23
+---------------
+
+``signoff run signoff/enc_lane.toml -j 8 --record --only
+bench,size,routing,slack,power,exceptions,placement,clocks --out
+build/signoff/enc_lane_figures`` wrote L23's figures to ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 32 s
+    PASS  clocks       16 of 16 items passed, 90 s
+    PASS  routing      6 of 6 items passed, 126 s
+    figures: ... cell_area_um2=1970.1 wire_length_um=2.3769e+05 power_mw=265.13 period_ns=0.941
+             setup_slack_ns=0.007782 hold_slack_ns=0.008754 exceptions=14 excepted_endpoints=656 ...
+
+with placement, size, bench, power and exceptions passing too. With that, the rows on
+``clocks`` and on the clock skew left ``signoff/pending``, which is empty, and the
+release run (``--release -j 10 --out build/signoff/enc_lane_release``) followed::
+
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  crossings    5 of 5 items passed, 52 s
+    PASS  clocks       16 of 16 items passed, 104 s
+    PASS  slack        36 of 36 items passed, 31 s
+    PASS  routing      6 of 6 items passed, 196 s
+    PASS  gatesim      24 of 24 items passed, 203 s
+    PASS  ir           2 of 2 items passed, 275 s
+    PASS  lvs          7 of 7 items passed, 408 s
+    PASS  mutants      2 of 2 items passed, 823 s
+
+with lock, placement, size, structure, design, parasitics, electrical, corners, grid,
+macros, constrained, bench, rtl, exceptions, sdc, coverage and power passing too; DRC
+had not reported when this record was written. IR reads 1.32% on VDD and 1.40% on VSS.
+``make handoff`` gives HANDOFF PASS (22 files).
+
+Own checks
+~~~~~~~~~~
+
+On L23's final netlists and the figure run's parasitics (``build/signoff/enc_lane_full``
+linked to that run's folder), with the tile's from its release run:
+
+===============================  =========================================================
+check                            L23
+===============================  =========================================================
+flat timing, SS                  setup +7.8 ps, hold +26.1 ps (pass)
+flat timing, FF                  hold +2.4 ps (pass; sign-off on the tile views +8.8 ps)
+clock insertion, SS              489.4 to 576.9 ps against 595, spread 87.5 ps against 100
+                                 (pass); top registers 489.4 to 571.6 ps
+clock insertion, TT              374.4 to 467.8 ps, spread 93.4 ps (reported, no limit)
+gated flops, SLVT cells          96.7% and 0.3% over both levels (pass)
+four-state reset                 pass at both levels
+scan shift                       tile 8 of 8 chains, 472 shifts; top 9 of 9 chains, 29,905
+                                 cells, 7,492 shifts (pass)
+power workloads                  idle 4.1%, partial 16.3% (pass); 0 toggles on the
+                                 disabled tiles' multiplier inputs (tiles 8 to 15)
+Liberty comparison               pass at SS and TT at both levels and at FF for the
+                                 tile; the lane at FF had not ended
+floorplan rules                  tile clean, lane all rules pass (final databases)
+===============================  =========================================================
+
+Against L22: setup +7.8 ps against +2.9 ps at SS, flat hold at FF +2.4 ps against
++0.5 ps, and the latest register at 576.9 ps (a tile register of tile 2) against
+591.5 ps; the earliest stays in spine copy 0's region (489.4 ps against 489.8 ps).
+
 Not run or open
 ---------------
 
-* The full sign-off of L22 (DRC, LVS, IR, equivalence, crossings, clocks, electrical
-  and the rest), its release run and ``make handoff`` did not finish before this
-  record was written.
-* Clock skew 101.7 ps against at most 100 ps, and sign-off's ``clocks`` check (port
-  skew of ``port_err_valid``, clock slew at TT on ``rtile[4]``), both in
-  ``signoff/pending``.
-* A rebuild of the top from the SDC of this commit was not run (its checks of the
-  constraints pass on L22's databases).
-* Margins: setup +2.9 ps at SS, flat hold +0.5 ps at FF.
+* DRC of L23's top had not reported when this record was written.
 * The path from ``presetn`` through the synchronizer's set arc to ``pready`` is not
   timed, and a fall within about 3.3 ns before an edge can reach the request flops
   before the master sees PREADY low (integration notes, Resets).
+* Margins: setup +7.8 ps at SS, flat hold +2.4 ps at FF.
+* The clock taps are placed from an estimate (the driver's arrival, an Elmore term for
+  the wire and fixed buffer delays), which only the routed result checks.

@@ -626,8 +626,8 @@ of L23 reads setup +7.8 ps at SS and hold +8.8 ps at FF on the tile views and
 265.13 mW at full load. The own checks read flat setup +7.8 ps at SS and hold +2.4 ps
 at FF, clock insertion 489.4 to 576.9 ps at SS with a spread of 87.5 ps, 96.7% of
 flip-flops behind clock gates, 0.3% SLVT cells, idle and partial load at 4.1% and
-16.3% of full load, and scan shift through all nine chains (29,905 cells). Its release run passes every check that had reported when
-these notes were written (DRC had not), and ``make handoff`` gives HANDOFF PASS.
+16.3% of full load, and scan shift through all nine chains (29,905 cells). Its release run gives SIGNOFF PASS (30 checks), and
+``make handoff`` gives HANDOFF PASS.
 
 Release 1.1 (commit ``5c3ff90``) added SUM_ENABLE as an all-layer ECO on L20's routed
 top, with the tile of T11, and kept release 1.0's ports, pins, outline and LEF. Its

@@ -472,11 +472,11 @@ lines, the diagnosis and the fix of each deciding run.
      - ``enc_lane/release_1.2.rst``
    * - L23
      - ``enc_lane`` of release 1.2 built again from synthesis with the final SDC (routed database equal to L22's) and clock taps in the ECO stage for registers far from the tree; fourth ECO (the first stopped on DRT-0222, the second missed clock slew and slack, the third left one short)
-     - routed, ECO, views, hand-off (HANDOFF PASS); figure run: 8 checks pass; release run: every check that reported passes, DRC not reported at this commit; every own check passes (clock skew 87.5 ps)
+     - routed, ECO, views, hand-off (HANDOFF PASS); figure run: 8 checks pass; release run SIGNOFF PASS (30 checks); every own check passes (clock skew 87.5 ps)
      - +7.8 (sign-off)
      - 0
      - +8.8 (FF, sign-off)
      - 0
-     - 0 router violations; LVS pass, DRC not reported at this commit
+     - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, cell area 1,970.1 um2
      - ``enc_lane/release_1.2.rst

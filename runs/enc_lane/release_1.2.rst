@@ -265,7 +265,7 @@ third ECO to views              17:02 to 17:55       ECO 2,807 s; one short
 fourth ECO to views (L23)       18:03 to 19:00       ECO 3,090 s, final 112 s, views 328 s
 tile release run                13:46 to 14:10       SIGNOFF PASS (28 checks, T11's figures)
 top figure run                  19:00 to 19:02       8 checks pass
-top release run                 from 19:02           all reported checks pass; DRC not reported at this commit
+top release run                 from 19:02           SIGNOFF PASS, 30 checks (DRC 1,676 s)
 own checks                      from 19:00           all that ended pass
 ==============================  ===================  ==========================================
 
@@ -295,10 +295,14 @@ release run (``--release -j 10 --out build/signoff/enc_lane_release``) followed:
     PASS  ir           2 of 2 items passed, 275 s
     PASS  lvs          7 of 7 items passed, 408 s
     PASS  mutants      2 of 2 items passed, 823 s
+    PASS  drc          3 of 3 items passed, 1676 s
+            note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS enc_lane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with lock, placement, size, structure, design, parasitics, electrical, corners, grid,
-macros, constrained, bench, rtl, exceptions, sdc, coverage and power passing too; DRC
-had not reported when this record was written. IR reads 1.32% on VDD and 1.40% on VSS.
+macros, constrained, bench, rtl, exceptions, sdc, coverage, power, levels and goals
+passing too. IR reads 1.32% on VDD and 1.40% on VSS.
 ``make handoff`` gives HANDOFF PASS (22 files).
 
 Own checks
@@ -333,7 +337,8 @@ Against L22: setup +7.8 ps against +2.9 ps at SS, flat hold at FF +2.4 ps agains
 Not run or open
 ---------------
 
-* DRC of L23's top had not reported when this record was written.
+* The DRC deck ran on 286 of the die's 1,428 windows, as sign-off draws them; no other
+  seed was run.
 * The path from ``presetn`` through the synchronizer's set arc to ``pready`` is not
   timed, and a fall within about 3.3 ns before an edge can reach the request flops
   before the master sees PREADY low (integration notes, Resets).

@@ -9,19 +9,18 @@ register file.
 
 ![routed top level, run L23](runs/enc_lane/enc_lane_l23_final.png)
 
-This tree leads to release 1.2. Its RTL holds the SUM_ENABLE register (interface, register
+This tree is release 1.2. Its RTL holds the SUM_ENABLE register (interface, register
 map) and the mended resets of the register file: the `pclk` domain enters reset at one
 edge, PREADY falls with `presetn`, and the core's read data keep their value over a
 core reset (design review DR-23 and DR-24). The top is laid out from that RTL by the
 project's flow (run L23), on the tile of run T11 rebuilt from its own inputs, and
 `make signoff` builds and signs off both levels.
 
-**Release 1.2's top is not signed off at this commit: its release run had not ended.**
-On this tree the tile gives SIGNOFF PASS in a release run (28 checks, T11's figures).
-L23's top passes every check of its release run that had reported (equivalence,
-crossings, the RTL check, clocks, slack, electrical, routing, power, IR, LVS,
-gate-level simulation, mutants and the rest; DRC had not reported), and every own
-check. `make handoff` gives HANDOFF PASS (22 files). `signoff/pending` is empty.
+**Release 1.2 is signed off.** On this tree the tile gives SIGNOFF PASS in a release run
+(28 checks, T11's figures), and L23's top gives SIGNOFF PASS in a release run (30
+checks, DRC and LVS among them; the DRC deck ran on 286 of the die's 1,428 windows, as
+sign-off draws them). Every own check passes, `make handoff` gives HANDOFF PASS (22
+files), and `signoff/pending` is empty.
 
 Run L23 is built with the project's make targets at the inputs of commit `59f8753`:
 the tile's stages were up to date from L22's build of the same inputs (commit
@@ -63,7 +62,7 @@ routed tile (runs L21 and T11).
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | L22's tile | T11 |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | L22's tile | T11 |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | L22's tile | T11-IR |
-| top sign-off | SIGNOFF PASS | release run: every check that reported passes; DRC had not reported at this commit | L23 | PASS (E7 record and release runs, E8 from empty) |
+| top sign-off | SIGNOFF PASS | PASS (30 checks, release run) | L23 | PASS (E7 record and release runs, E8 from empty) |
 | top setup / hold (tile views) | 0 / 0 | +7.8 ps SS / +8.8 ps FF | L23 | +12.0 ps SS / +7.4 ps FF |
 | flat timing of both levels | 0 / 0 | setup +7.8 ps SS, hold +2.4 ps FF | L23 | setup +12.0 ps SS, hold +7.4 ps FF |
 | top die area | at most 138,609 um2 | 138,608.1 um2 (floorplan) | L23 | 138,608.1 um2 |
@@ -85,8 +84,8 @@ routed tile (runs L21 and T11).
 
 ## What is open
 
-- DRC of L23's top had not reported when this commit was made, so the top is not yet
-  signed off (release run `build/signoff/enc_lane_release`).
+- Sign-off's DRC deck ran on 286 of the die's 1,428 windows, as it draws them; no other
+  seed was run.
 - The path from `presetn` through the synchronizer's set arc to `pready` is not timed,
   and a fall within about 3.3 ns before a `pclk` edge can reach the request flops before
   the master sees PREADY low, so an APPLY or COEF_CMD write can still complete with OKAY

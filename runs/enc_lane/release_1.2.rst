@@ -266,7 +266,7 @@ fourth ECO to views (L23)       18:03 to 19:00       ECO 3,090 s, final 112 s, v
 tile release run                13:46 to 14:10       SIGNOFF PASS (28 checks, T11's figures)
 top figure run                  19:00 to 19:02       8 checks pass
 top release run                 from 19:02           SIGNOFF PASS, 30 checks (DRC 1,676 s)
-own checks                      from 19:00           all that ended pass
+own checks                      19:00 to 19:33       all pass
 ==============================  ===================  ==========================================
 
 Sign-off of L23
@@ -325,8 +325,7 @@ scan shift                       tile 8 of 8 chains, 472 shifts; top 9 of 9 chai
                                  cells, 7,492 shifts (pass)
 power workloads                  idle 4.1%, partial 16.3% (pass); 0 toggles on the
                                  disabled tiles' multiplier inputs (tiles 8 to 15)
-Liberty comparison               pass at SS and TT at both levels and at FF for the
-                                 tile; the lane at FF had not ended
+Liberty comparison               pass at SS, TT and FF at both levels
 floorplan rules                  tile clean, lane all rules pass (final databases)
 ===============================  =========================================================
 

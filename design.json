@@ -58,10 +58,10 @@
       "+test=adapt_gap +min_initial=60 +max_residual=12",
       "+test=adapt_sparse +min_initial=60 +max_residual=12",
       "+test=reset_core,reset_core_sum,reset_core_read",
-      "+test=reset_apb,reset_apb_sum,reset_apb_access +presetn_ps=7800",
+      "+test=reset_apb,reset_apb_sum,reset_apb_access,reset_apb_budget +presetn_ps=7800",
       "+test=reset_both,reset_apb_access +presetn_ps=1",
-      "+test=coef_sum",
-      "+test=config,sum_enable",
+      "+test=coef_sum,reset_apb_budget +presetn_ps=5000",
+      "+test=config,sum_enable,reset_apb_budget +presetn_ps=6400",
       "+test=random_map,random_map_sum"
     ]
   },

@@ -64,19 +64,12 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 # asynchronous resets
 # both resets are asserted asynchronously and released through synchronizers, so only the wire is bounded
 # The input delays only give each reset its clock, since the bound below ignores them.
+# presetn's assertion enters the pclk domain only through the register u_apb_regs.apb_reset,
+# which samples the synchronizer's set output, and PREADY is that register's inverse.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}] ;# no hold check on an asynchronous reset
-
-# test_mode reaches pready through the gate by which the reset synchronizer clears
-# PREADY. The flow leaves test_mode free, and the crossing bound below minus pready's
-# output budget would ask the impossible of that wire, so it gets 941 ps at the pin.
-# Sign-off holds test_mode, and the timer does not trace the synchronizer's set arc, so
-# presetn's own path to PREADY is not timed.
-if {[info exists ::env(LANE_SCAN_EN_FREE)]} {
-  set_max_delay -ignore_clock_latency [expr {941 + 3200}] -from [get_ports test_mode] -to [get_ports pready]
-}
 
 # clock crossings
 # Only requests, acknowledges and core-ready pass through synchronizers. The configuration

@@ -7,7 +7,8 @@ specification, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the first review, rows DR-12 to DR-16 from the second, row DR-17 from a review
 of the spine copies after the RTL freeze, rows DR-18 to DR-22 from a review of the
 SUM_ENABLE register, and rows DR-23 and DR-24 from faults in the resets of the
-register file found after release 1.1. The covering runs are the
+register file found after release 1.1 (DR-23 extended by one found after release
+1.2). The covering runs are the
 runs of the testbenches (``tb_enc_lane`` run ``NAME`` is written ``lane:NAME``) and
 the flow records under ``runs/``.
 
@@ -144,8 +145,9 @@ the flow records under ``runs/``.
      - With no wait states, an access in the first ``pclk`` cycle after
        ``presetn`` completed while the registers were still in reset.
      - medium
-     - PREADY is low from the fall of ``presetn`` until the ``pclk`` domain has
-       left reset, at the first three ``pclk`` edges after ``presetn`` rises.
+     - PREADY is low from the second ``pclk`` edge after ``presetn`` falls until
+       the ``pclk`` domain has left reset, at the first three ``pclk`` edges after
+       ``presetn`` rises (specification, Resets).
      - ``lane:reset_apb``, ``lane:reset_both``, ``lane:reset_apb_access`` (the
        bench checks PREADY at each of these edges)
    * - DR-17
@@ -217,10 +219,10 @@ the flow records under ``runs/``.
      - The interface gains a row for ``presetn`` during a pending apply. An apply
        whose request has risen lands with the values written before ``presetn``,
        so the image can differ from the reset values that the registers then
-       read. An APPLY write whose access phase meets the fall of ``presetn`` sees
-       PREADY low, raises no request at that edge, and completes after the reset,
-       when it applies the reset values (DR-23).
-     - ``lane:reset_apb_sum``, ``lane:reset_apb_access``
+       read. An APPLY write whose access phase meets the fall of ``presetn``
+       completes at the next edge and raises its request there, so it lands in the
+       same way (DR-23).
+     - ``lane:reset_apb_sum``, ``lane:reset_apb_access``, ``lane:reset_apb_budget``
    * - DR-21
      - ``rst_core_n`` falls and ``rtop`` rises just after a ``pclk`` edge. SUM_ENABLE
        writes that complete at the next two ``pclk`` edges end with OKAY and are
@@ -259,19 +261,33 @@ the flow records under ``runs/``.
        unregistered in the D inputs and clock-gate enables of the domain, so with
        ``presetn`` falling shortly before an edge some registers took the reset at
        that edge and others one edge later. A COEF_CMD write completing there
-       could send a command with the reset address and data to the core.
+       could send a command with the reset address and data to the core. Release
+       1.2 registered the synchronizer's output, but PREADY and the set terms of
+       the two requests still took it directly: a master that samples PREADY
+       within its 3,200 ps output budget saw a COEF_CMD or APPLY write complete
+       with OKAY when ``presetn`` fell inside the budget, while the request flops
+       dropped it, and a reload due at that edge rose while no other request
+       could.
      - high
      - The register file registers the synchronizer's output once
-       (``apb_reset``), and every register and clock gate of the domain takes that
-       register, so all enter reset at one edge. PREADY falls with ``presetn``
-       itself, so a transfer that the fall meets waits and completes after the
-       reset. The two requests rise only on a transfer that the master sees
-       complete. In silicon a fall of ``presetn`` shortly before an edge can still
-       reach the request flops before the master sees PREADY, a window of up to
-       about 3.3 ns that the integration notes give (Resets).
-     - ``lane:reset_apb_access`` with ``presetn`` 1, 100 and 7800 ps after the edge,
-       ``lane:reset_apb``, ``lane:reset_both`` (PREADY and the outcome compared
-       with the model; all three fail on release 1.1's RTL)
+       (``apb_reset``), and that register alone decides at each ``pclk`` edge:
+       every register, clock gate and request of the domain and PREADY take it.
+       PREADY is its inverse, so a master sees the same level anywhere within its
+       output budget. A transfer that the fall meets completes at the next edge
+       and is carried out there (its register write, its request, the core acting
+       on the values written before ``presetn``), a reload due there rises by the
+       same rule, and the domain is in reset from that edge (specification,
+       Resets).
+     - ``lane:reset_apb_budget`` with ``presetn`` 5,000, 6,400 and 7,800 ps after
+       the edge, 3,000, 1,600 and 200 ps before the edge that completes the
+       transfer (eight COEF_CMD writes read back, three APPLY writes seen in the
+       outputs, ``presetn`` in the cycle before the reload's edge; PREADY compared
+       with the model 3,200 ps and 100 ps before every edge), ``lane:reset_apb_access``
+       with ``presetn`` 1 and 7,800 ps after the edge, ``lane:reset_apb``,
+       ``lane:reset_both``. On release 1.2's RTL ``reset_apb_budget`` fails on the
+       coefficients read back, the outputs after each APPLY and PREADY at every
+       fall, the reload part on PREADY alone; the other three fail on PREADY at
+       the first edge after a fall
    * - DR-24
      - A coefficient read has loaded the core's read data and raised the
        acknowledge. ``rst_core_n`` then falls before the ``pclk`` side has taken

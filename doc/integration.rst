@@ -317,20 +317,21 @@ asserted. Either reset may be asserted alone, and their releases need no order.
 
 When ``rst_core_n`` is released more than a setup time before ``clk_core`` edge ``n``,
 the first stream valid is taken at edge ``n + 3``, and valids before it are ignored.
-PREADY falls with ``presetn``, so a transfer whose access phase meets the fall waits
-and completes once the register file has left reset, on its reset values. The path
-from the ``presetn`` pin through the synchronizer's set arc and two gates to the
-``pready`` pin is not timed, because the timer does not trace set and clear arcs. The
-master sees PREADY low at the next ``pclk`` edge when ``presetn`` falls at least that
-delay plus the master's own input budget before it. The two request flops take the
-same reset about one gate after the synchronizer. A fall inside the difference of the
-two delays (up to about 3.3 ns before the edge with the full APB output budget of
-3,200 ps) lets the master see the transfer complete with OKAY while an APPLY or
-COEF_CMD write raises no request, as before the mend but in that window only.
-Software that needs the apply after ``presetn`` writes APPLY again once the register
-file is out of reset. A transfer
-that starts in the first cycle after ``presetn`` rises also waits with PREADY low and
-then completes (interface, Resets in the handshake).
+PREADY comes from a register, the inverse of the register file's registered reset
+``apb_reset``, and is timed like the other APB outputs within their output budget of
+3,200 ps, so a master sees one level anywhere in that budget. The first ``pclk`` edge
+after ``presetn`` falls is the last out of reset: a transfer that completes there is
+carried out, and an APPLY or COEF_CMD request or a reload that rises there lands with
+the values written before ``presetn``. From that edge PREADY is low until the register
+file has left reset (specification, Resets). ``presetn`` reaches the domain only
+through the synchronizer's set arc and ``apb_reset``, which samples the
+synchronizer's output. That path is not timed, because the timer does not trace set
+and clear arcs; a fall within a setup time of an edge is taken by that one register
+at that edge or the next, and the whole domain follows its value. Software that
+wants the core to run the registers' reset values after ``presetn`` writes APPLY once
+the register file is out of reset. A transfer that starts in the first cycle after
+``presetn`` rises waits with PREADY low and then completes (interface, Resets in the
+handshake).
 
 After reset the lane runs the default map with FREEZE set, so the filters run with
 zero coefficients and do not adapt. Software sets LOOP_DELAY and STEP, clears FREEZE
@@ -640,8 +641,10 @@ What was not run or checked
 * The clocking tables, the power and IR tables, the scan-chain lengths and the
   Liberty comparison of the top views in these notes are L20's; L23's own checks of
   the same kind are summed up under Release 1.2 and in its run record.
-* A fall of ``presetn`` within about 3.3 ns before a ``pclk`` edge can be seen by the
-  request flops before the master sees PREADY low (Resets).
+* ``apb_reset`` samples the synchronizer's output, which ``presetn`` sets
+  asynchronously; no MTBF figure was computed for that register, which has the
+  ``pclk`` cycle of 8 ns, less PREADY's output budget of 3,200 ps, to resolve before
+  the domain's registers and the master sample it (Resets).
 * Corner-dependent wiring is not modelled, because the kit has one set of RC rules.
 * No chip-level timing run has read the lane's views. The test enables of the clock
   gates are timed only by the flow (Timing views).

@@ -32,8 +32,9 @@ port                   dir  width  clock     side   meaning
 ``pwdata``             in   32     pclk      S
 ``prdata``             out  32     pclk      S      read data while ``psel & penable`` of a
                                                     read (also with PREADY low), else 0
-``pready``             out  1      pclk      S      low from the fall of ``presetn`` until the
-                                                    ``pclk`` domain has left reset
+``pready``             out  1      pclk      S      from a register: high at the first ``pclk``
+                                                    edge after ``presetn`` falls, then low until
+                                                    the ``pclk`` domain has left reset
 ``pslverr``            out  1      pclk      S      error while ``psel & penable``, else 0
 ``scan_en``            in   1                W      scan shift enable, 0 in functional mode
 ``test_mode``          in   1                W      holds the reset synchronizers inactive
@@ -59,9 +60,10 @@ Register file
 -------------
 
 The register file is an APB3 slave on ``pclk``, 32 bits wide. Addresses are byte
-addresses, and bits 1 to 0 of ``paddr`` are ignored. PREADY is low from the fall of
-``presetn`` and at the first three ``pclk`` edges after ``presetn`` rises, and high
-at every other edge, so outside reset the register file has no wait states. An access to an address that is not listed ends with PSLVERR, reads
+addresses, and bits 1 to 0 of ``paddr`` are ignored. PREADY is low at the ``pclk``
+edges from the second after ``presetn`` falls to the third after it rises, and high
+at every other edge, so outside reset the register file has no wait states
+(specification, Resets). An access to an address that is not listed ends with PSLVERR, reads
 zero and has no effect. Reads of listed registers never fail. Unused bits read 0
 and are ignored on write.
 
@@ -221,7 +223,9 @@ them.
 * One edge after the synchronized core-ready rises (seen through a registered
   copy), and only if core-ready was seen high before since the last ``presetn``,
   the apply request is raised (reload). The core then loads the programmed
-  configuration registers, and adaptation restarts from zero coefficients.
+  configuration registers, and adaptation restarts from zero coefficients. A reload
+  due at the first edge after ``presetn`` falls rises there, like every request
+  (Resets in the handshake).
   Core-ready counts as seen when its synchronized level is high at a ``pclk`` edge
   after the domain has left reset, from the fourth edge after ``presetn`` rises.
   That synchronizer is not reset by ``presetn``, so a core reset that begins just
@@ -268,29 +272,37 @@ APB write completing at the first two        taken as with the core ready, becau
 or at the third when the first ``clk_core``  reload applies the configuration writes among
 edge that samples it low comes at or after   them
 the first of them
-``presetn`` alone                            PREADY low at once. From the first ``pclk``
-                                             edge after the fall the domain is in reset, and
-                                             from the second every register holds its reset
-                                             value and the requests are low. The core keeps
-                                             its image and coefficients, no apply. STATUS
-                                             keeps following core-ready
-``presetn`` during a pending apply           an apply whose request has risen lands with
-                                             the values written before ``presetn``, so the
-                                             image can differ from the reset values that
-                                             the registers then read
-``presetn`` during a coefficient command     a command whose request has risen is carried
-                                             out (a write lands), and COEF_RDATA reads its
-                                             reset value
-APB transfer whose access phase meets the    PREADY is low at the edge that it meets, so
-fall of ``presetn``                          the transfer waits. It completes once the domain
-                                             has left reset, at the fourth edge after
-                                             ``presetn`` rises or later, and acts on the
-                                             register file's reset values (an APPLY write
-                                             applies them, a COEF_CMD command uses tile 0,
-                                             tap 0 and write data 0). At the edge that it
-                                             met no request rises, and a register write
-                                             taken there is replaced by the reset value at
-                                             the next edge
+``presetn`` alone                            the first ``pclk`` edge after the fall is the
+                                             last out of reset: PREADY is high there and
+                                             the rows below act as outside reset. From that
+                                             edge the domain is in reset: PREADY is low,
+                                             and from the next edge every register holds
+                                             its reset value and the requests are low. The
+                                             core keeps its image and coefficients, and no
+                                             apply follows unless a request has risen.
+                                             STATUS keeps following core-ready
+``presetn`` during a pending apply           an apply whose request has risen, at the
+                                             first edge after the fall at the latest, lands
+                                             with the values written before ``presetn``, so
+                                             the image can differ from the reset values
+                                             that the registers then read
+``presetn`` during a coefficient command     a command whose request has risen, at the
+                                             first edge after the fall at the latest, is
+                                             carried out (a write lands), and COEF_RDATA
+                                             reads its reset value
+APB transfer whose access phase meets the    PREADY is high at the edge that it meets,
+fall of ``presetn``                          wherever within its output budget the master
+                                             samples it, so the transfer completes there
+                                             and is carried out: a read returns the
+                                             register's value, a register write is taken
+                                             and replaced by the reset value at the next
+                                             edge, and an APPLY or COEF_CMD write raises
+                                             its request (the two rows above)
+``presetn`` falling in the ``pclk`` cycle     the reload rises at that edge like any other
+before the reload's edge                     request and lands with the programmed
+                                             configuration registers; the registers then
+                                             read their reset values, and APPLY reads 0 once
+                                             the apply has landed
 APB access in the first cycle after          waits with PREADY low until the ``pclk`` domain
 ``presetn`` rises                            is out of reset, then completes
 both resets together                         core and registers at reset values, which

@@ -413,17 +413,25 @@ the cycle before. With ``rst_core_n`` released more than a setup time before edg
 edge ``n + 2``, and the first valid input is taken at edge ``n + 3``.
 
 ``presetn`` resets the ``pclk`` register file to its reset values. It does not
-touch the core, which keeps its configuration image and its coefficients. The
-register file's reset (``apb_reset``) is set at the first ``pclk`` edge after
-``presetn`` falls, and every register holds its reset value from the second.
-PREADY falls with ``presetn`` itself, so it is low at that first edge, and no
-transfer completes from then until the domain has left reset. A transfer whose
-access phase meets the fall of ``presetn`` therefore waits. It raises no request
-at that edge, and it completes after the reset on the reset values. After
-``presetn`` rises the synchronizer releases at the second edge and ``apb_reset`` at
-the third, so PREADY is low at the first three edges and a transfer completes from
-the fourth. A transfer that starts in the first cycle after ``presetn`` rises thus
-waits and then completes normally.
+touch the core, which keeps its configuration image and its coefficients.
+``presetn`` sets the synchronizer at once, and the synchronizer's output is
+registered once (``apb_reset``). That register alone decides at each ``pclk`` edge
+whether the domain is in reset: every register, clock gate and request of the
+domain and PREADY take it, and nothing else takes the synchronizer's output.
+``apb_reset`` is set at the first ``pclk`` edge after ``presetn`` falls (for a fall
+within a setup time of an edge, at that edge or the next), and every register holds
+its reset value from the edge after. PREADY is the inverse of ``apb_reset``, so it
+changes only just after an edge, and a master sees the same level anywhere within
+its output budget. At the edge at which ``apb_reset`` is set the domain still acts
+as out of reset: a transfer completes there with PREADY high and is carried out,
+and a request that rises there, from an APPLY or COEF_CMD write or the reload, is
+acted on by the core with the values written before ``presetn``, within three
+``clk_core`` edges and so before the registers take their reset values. From the
+next edge PREADY is low, and no transfer completes until the domain has left reset.
+After ``presetn`` rises the synchronizer releases at the second edge and
+``apb_reset`` at the third, so PREADY is low at the first three edges and a transfer
+completes from the fourth. A transfer that starts in the first cycle after
+``presetn`` rises thus waits and then completes normally.
 
 ======================  ====================================================  =====================================
 reset                   minimum assertion                                     reason

@@ -524,10 +524,8 @@ class Lane:
 
     @property
     def pready(self):
-        # low from the fall of presetn, which sets the synchronizer at once, until the
-        # registered reset falls
-        reset_async = self.prs2 or not self.presetn
-        return int(not (self.prst or reset_async))
+        # the inverse of the registered reset, so it holds from one pclk edge to the next
+        return int(not self.prst)
 
     def apb_outputs(self):
         if not (self.psel and self.penable):
@@ -543,9 +541,9 @@ class Lane:
     def pclk_edge(self, core):
         if not self.presetn:
             self.prs1 = self.prs2 = 1
+        # the registered reset alone decides at this edge, for PREADY, the register
+        # writes and both requests
         in_reset = self.prst
-        # the requests rise only on a transfer that the master sees complete
-        request_ok = not self.prs2
         ready = self.ready_sync[1]
         apply_ack = self.apply_ack_sync[1]
         cmd_ack = self.cmd_ack_sync[1]
@@ -599,14 +597,14 @@ class Lane:
                 elif offset == REG_SUM_ENABLE:
                     regs["sum_enable"] = data & 0xFFFF
                 elif offset == REG_APPLY and data & 1:
-                    apply_request = apply_request or request_ok
+                    apply_request = 1
                 elif offset == REG_COEF_ADDR:
                     self.coef_tile = data & 0xF
                     self.coef_tap = (data >> 8) & 0x3F
                 elif offset == REG_COEF_WDATA:
                     self.coef_wdata = data & 0x3FFFF
                 elif offset == REG_COEF_CMD and data & 1:
-                    coef_request = coef_request or request_ok
+                    coef_request = 1
                     self.coef_write = (data >> 1) & 1
                     self.coef_error = 0
             self.apply_request, self.coef_request = apply_request, coef_request

@@ -74,15 +74,19 @@ class Apb:
         self.left = self.op[1] if self.op[0] in ("idle", "reset") else 0
 
     def __call__(self, m, run):
+        # a transfer flagged "reset" holds presetn low for APB_RESET_ROWS rows from its
+        # access phase, whatever the master does meanwhile; the master is not reset, so
+        # it ends that transfer at the first edge with PREADY high and goes on
         self.row = m
+        if self.reset_left:
+            self.reset_left -= 1
+        row = self.step(m, run)
+        if self.reset_left:
+            row["presetn"] = 0
+        return row
+
+    def step(self, m, run):
         if self.stage == "access":
-            # a transfer flagged "reset" holds presetn low for APB_RESET_ROWS rows from
-            # its access phase; the master is not reset and keeps the transfer until
-            # PREADY is high
-            if self.reset_left:
-                self.reset_left -= 1
-                self.last.update(presetn=int(self.reset_left == 0))
-                return dict(self.last)
             _, prdata, pready, pslverr, _ = run.apb_rows[m - 1]
             if not pready:
                 return dict(self.last)
@@ -91,7 +95,6 @@ class Apb:
             self.stage = "access"
             self.last.update(penable=1)
             if self.op[-1] == "reset":
-                self.last.update(presetn=0)
                 self.reset_left = APB_RESET_ROWS
             return dict(self.last)
         while True:
@@ -555,8 +558,8 @@ class ResetApb(Scenario):
         return self.traffic.row(n, run)
 
     def pulse(self, cycle, address, data, first_access):
-        # cycle -1 asserts presetn in the access phase of the request write, which then
-        # waits and completes once the register file has left reset
+        # cycle -1 asserts presetn in the access phase of the request write, which
+        # completes at the next edge and raises its request
         note = lambda m, run: self.notes.append("presetn low from apb row %d, pclk cycle %d: %s"
                                                 % (m, cycle, handshake_state(run.lane))) or True
         if cycle < 0:
@@ -1210,9 +1213,10 @@ class ResetApbSum(ResetApb):
 
 
 class ResetApbAccess(Scenario):
-    # presetn falls in the access phase of each kind of transfer. PREADY is low from that
-    # edge, so the transfer waits and completes once the register file has left reset,
-    # and then acts on the reset values; no request rises at the edge that it met.
+    # presetn falls in the access phase of each kind of transfer. PREADY at the next edge
+    # is decided by the registered reset alone, which is still low there, so the transfer
+    # completes at that edge and the register file carries it out as outside reset; from
+    # the edge after, every register holds its reset value.
     rows = 3000
     programmed = dict(DEFAULT_MAP, step=3, delay=10, freeze=1, sum_enable=0x7FFF)
 
@@ -1234,27 +1238,37 @@ class ResetApbAccess(Scenario):
         yield from expect(REG_STEP, 0)
         return prdata
 
+    def image_check(self, name, value):
+        def check(m, run):
+            if run.lane.image[name] != value:
+                raise AssertionError("core image %s is 0x%x, expected 0x%x" % (name, run.lane.image[name], value))
+            return True
+        return wait(check)
+
     def script(self):
         yield from start()
         yield from configure(self.programmed)
         self.go = True
         yield from idle(6)
 
-        # a register write lands after the reset
+        # a register write completes and is then replaced by the reset value
         yield from self.met(("write", REG_TILE_ENABLE, 0x00FF, "reset"), "TILE_ENABLE write")
-        yield from expect(REG_TILE_ENABLE, 0x00FF)
+        yield from expect(REG_TILE_ENABLE, RESET_ENABLE)
         yield from configure(self.programmed)
 
-        # APPLY: no request at the edge that it met; the apply after the reset loads the
-        # reset values, so SUM_ENABLE's programmed value never reaches the core
+        # APPLY: the request rises at the edge that the write met, so the core loads the
+        # programmed image (SUM_ENABLE 0x7FFF), while the registers read their reset values
+        yield from write(REG_LOOP_DELAY, 11, 0)
         yield from self.met(("write", REG_APPLY, 1, "reset"), "APPLY write")
         yield from poll(REG_APPLY, 1, 0)
         yield from expect(REG_SUM_ENABLE, RESET_SUM_ENABLE)
+        yield from self.image_check("sum_enable", 0x7FFF)
+        yield from self.image_check("delay", 11)
         yield from idle(20)
         yield from configure(self.programmed)
 
-        # a coefficient write command: after the reset COEF_ADDR and COEF_WDATA hold their
-        # reset values, so it writes 0 into tile 0 tap 0
+        # a coefficient write command lands with the address and data written before
+        # presetn
         yield from coef_command(0, 0, 0x155)
         yield from coef_command(3, 9, 0x2AA)
         yield from write(REG_COEF_ADDR, 3 | (9 << 8), 0)
@@ -1262,30 +1276,110 @@ class ResetApbAccess(Scenario):
         yield from self.met(("write", REG_COEF_CMD, GO | WRITE, "reset"), "COEF_CMD write command")
         yield from poll(REG_COEF_CMD, 1 << 8, 0)
         value = yield from coef_command(0, 0)
-        if value != 0:
-            raise AssertionError("tile 0 tap 0 reads %d after the command that waited" % value)
+        if value != 0x155:
+            raise AssertionError("tile 0 tap 0 reads %d, written 0x155" % value)
         value = yield from coef_command(3, 9)
-        if value != 0x2AA:
-            raise AssertionError("tile 3 tap 9 reads %d, written 0x2AA" % value)
+        if value != 0x3F00:
+            raise AssertionError("tile 3 tap 9 reads %d after the command that presetn met" % value)
 
-        # a coefficient read command: it reads tile 0 tap 0 after the reset
+        # a coefficient read command is carried out, and COEF_RDATA then reads its reset
+        # value, since the request that would load it is cleared by the reset
         yield from coef_command(0, 0, 0x1234)
         yield from coef_command(3, 9)
-        yield from write(REG_COEF_ADDR, 3 | (9 << 8), 0)
+        yield from write(REG_COEF_ADDR, 0, 0)
         yield from self.met(("write", REG_COEF_CMD, GO, "reset"), "COEF_CMD read command")
         yield from poll(REG_COEF_CMD, 1 << 8, 0)
-        yield from expect(REG_COEF_RDATA, 0x1234)
+        yield from expect(REG_COEF_RDATA, 0)
+        value = yield from coef_read_again()
+        if value != 0x1234:
+            raise AssertionError("tile 0 tap 0 reads %d, written 0x1234" % value)
 
-        # reads
+        # reads complete at the edge that they met, with the values before the reset
         yield from configure(self.programmed)
         data = yield from self.met(("read", REG_STATUS, "reset"), "STATUS read")
         if data != 1:
             raise AssertionError("STATUS read 0x%08x after presetn alone" % data)
         yield from configure(self.programmed)
         data = yield from self.met(("read", REG_SUM_ENABLE, "reset"), "SUM_ENABLE read")
-        if data != RESET_SUM_ENABLE:
-            raise AssertionError("SUM_ENABLE read 0x%08x after the reset" % data)
+        if data != 0x7FFF:
+            raise AssertionError("SUM_ENABLE read 0x%08x at the edge that presetn met" % data)
         yield from idle(10)
+
+
+class ResetApbBudget(ResetApbAccess):
+    # presetn falls in the access phase of a COEF_CMD or an APPLY write, and the bench
+    # places the fall late in the cycle (+presetn_ps 5000 to 7800), inside the master's
+    # 3,200 ps output budget before the edge that completes the transfer. PREADY is high
+    # at that edge wherever within its budget the master samples it, so the transfer
+    # completes and is carried out: each command's coefficient is read back after the
+    # reset, and each applied image shows in the outputs. Last, presetn falls in the
+    # cycle before the reload's edge after a core reset; the reload rises at that edge by
+    # the same rule, and the outputs show the programmed image that it applies.
+    rows = 5000
+    commands = 8
+    images = (dict(sum_enable=0x0000), dict(PARTIAL_MAP), dict(step=3, delay=10, freeze=0))
+    programmed = dict(PARTIAL_MAP, step=3, delay=10, freeze=0)
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.rng = np.random.default_rng(seed + 5)
+        self.released = 0
+
+    def script(self):
+        yield from start()
+        self.go = True
+        yield from idle(6)
+
+        # coefficient write commands, each to a tap that holds 0 (FREEZE is 1)
+        cells = self.rng.choice(TILES * TAPS, self.commands, replace=False)
+        for cell in cells:
+            tile, tap = int(cell) // TAPS, int(cell) % TAPS
+            value = int(self.rng.integers(1000, 30000)) * (1 if cell % 2 else -1)
+            yield from write(REG_COEF_ADDR, tile | (tap << 8), 0)
+            yield from write(REG_COEF_WDATA, value & 0x3FFFF, 0)
+            yield from self.met(("write", REG_COEF_CMD, GO | WRITE, "reset"),
+                                "COEF_CMD write of %d to tile %d tap %d" % (value, tile, tap))
+            yield from poll(REG_COEF_CMD, 1 << 8, 0)
+            got = yield from coef_command(tile, tap)
+            if got != value:
+                raise AssertionError("tile %d tap %d reads %d, written %d" % (tile, tap, got, value))
+
+        # APPLY writes, each loading an image that changes the outputs
+        for image in self.images:
+            yield from configure(image, apply=False)
+            yield from self.met(("write", REG_APPLY, 1, "reset"), "APPLY write of %s" % image)
+            yield from poll(REG_APPLY, 1, 0)
+            yield from expect(REG_FREEZE, 1)
+            for name, value in image.items():
+                yield from self.image_check(name, value)
+            yield from idle(40)
+
+        # the reload after a core reset, with presetn falling in the cycle before its edge
+        yield from configure(self.programmed)
+        yield from idle(20)
+        yield from wait(self.core_reset_request)
+        yield from wait(lambda m, run: len(self.core_reset.releases) > self.released)
+        yield from wait(self.reload_due)
+        yield ("reset", APB_RESET_ROWS)
+        yield from poll(REG_APPLY, 1, 0)
+        yield from expect(REG_FREEZE, 1)
+        yield from expect(REG_TILE_ENABLE, RESET_ENABLE)
+        for name, value in self.programmed.items():
+            yield from self.image_check(name, value)
+        yield from idle(60)
+
+    def core_reset_request(self, m, run):
+        self.released = len(self.core_reset.releases)
+        self.core_reset.request(pclk_edge_time(m) + 1000)
+        return True
+
+    def reload_due(self, m, run):
+        # the reload request rises at the edge that ends this row
+        lane = run.lane
+        due = lane.ready_sync[1] and not lane.ready_last and lane.ready_seen and not lane.prst
+        if due:
+            self.notes.append("presetn low from apb row %d, in the cycle before the reload's edge" % m)
+        return due
 
 
 class ResetCoreRead(Scenario):
@@ -1377,6 +1471,7 @@ def top_scenarios():
         ("reset_apb_sum", lambda: ResetApbSum(116)),
         ("reset_apb_access", lambda: ResetApbAccess(117)),
         ("reset_core_read", lambda: ResetCoreRead(118)),
+        ("reset_apb_budget", lambda: ResetApbBudget(119)),
     ]
 
 

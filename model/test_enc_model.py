@@ -294,9 +294,10 @@ def test_presetn_keeps_the_core_image():
     assert run.lane.image["sum_enable"] == 0xDFFF
 
 
-def test_presetn_in_an_access_phase_holds_the_transfer():
-    # PREADY is low at the edge that the access phase meets, the APPLY write raises no
-    # request there, and it completes once the register file has left reset
+def test_presetn_in_an_access_phase_completes_the_transfer():
+    # PREADY is still high at the edge that the access phase meets, since the registered
+    # reset alone decides it, so the APPLY write completes there and raises its request:
+    # the core loads the programmed LOOP_DELAY while the registers read their reset values
     def script():
         yield from gen_vectors.start()
         yield from gen_vectors.configure(dict(delay=9))
@@ -308,9 +309,11 @@ def test_presetn_in_an_access_phase_holds_the_transfer():
     rows = run.apb_rows
     fall = next(m for m in range(1, len(rows)) if rows[m - 1][0]["presetn"] and not rows[m][0]["presetn"])
     assert rows[fall][0]["psel"] and rows[fall][0]["penable"]
+    assert not (rows[fall + 1][0]["psel"] and rows[fall + 1][0]["penable"])
     rise = next(m for m in range(fall, len(rows)) if rows[m][0]["presetn"])
-    assert [row[2] for row in rows[fall:rise + 4]] == [0] * (rise - fall + 3) + [1]
-    assert run.lane.image["delay"] == 0
+    assert [row[2] for row in rows[fall:rise + 4]] == [1] + [0] * (rise - fall + 2) + [1]
+    assert run.lane.image["delay"] == 9
+    assert run.lane.regs["delay"] == 0
 
 
 def test_core_reset_keeps_the_read_data():

@@ -59,11 +59,12 @@ module enc_apb_regs #(
 
   // reset and synchronizers
   // presetn sets the synchronizer at once and leaves it after two pclk edges. Its
-  // output is registered once, and every register and clock gate of the domain takes
-  // the registered reset, so they all enter reset at the same edge: apb_reset rises at
-  // the first pclk edge after presetn falls and the registers hold their reset values
-  // from the second. Only PREADY and the set terms of the two requests take the
-  // synchronizer's output directly (see the transfer below).
+  // output is registered once (apb_reset), and that register alone decides, at each
+  // pclk edge, whether the domain is in reset: every register, clock gate and request
+  // of the domain and PREADY take it, and nothing else takes the synchronizer's
+  // output. apb_reset rises at the first pclk edge after presetn falls (for a fall
+  // within a setup time of an edge, at that edge or the next), and the registers hold
+  // their reset values from the edge after it.
   logic reset_async;
   logic apb_reset;
   logic apply_ack_sync;
@@ -212,17 +213,14 @@ module enc_apb_regs #(
   logic coef_start;
   logic read_done;
 
-  // PREADY is low while either the synchronizer or the registered reset is set: from
-  // the fall of presetn, so that a transfer whose access phase meets it waits, until
-  // the edge at which apb_reset falls, the third after presetn rises. The register
-  // file takes a transfer on the registered reset alone, so that every register sees
-  // it at the same edge; a register write taken while PREADY is already low is
-  // overwritten by the reset values at the next edge. The two requests, which reach
-  // the core at once, rise only on a transfer that the master sees complete.
-  logic request_ok;
-
-  assign pready = !(apb_reset | reset_async);
-  assign request_ok = !reset_async;
+  // PREADY is the inverse of apb_reset, so it changes only just after a pclk edge and
+  // a master sees the same level anywhere within its output budget. A transfer
+  // completes at an edge exactly when apb_reset is low before it, and then the register
+  // file carries it out: the register write, and the request of an APPLY or COEF_CMD
+  // write, which the core acts on before apb_reset clears it. PREADY is low from the
+  // edge at which apb_reset rises until the edge at which it falls, the third after
+  // presetn rises.
+  assign pready = !apb_reset;
 
   assign access_phase = psel & penable;
   assign access = access_phase & !apb_reset;
@@ -230,7 +228,7 @@ module enc_apb_regs #(
   assign prdata = (access_phase & !pwrite) ? read_word : '0;
   assign pslverr = access_phase & (pwrite ? write_error : !mapped);
 
-  assign apply_start = write_done & sel_apply & pwdata[0] & request_ok;
+  assign apply_start = write_done & sel_apply & pwdata[0];
   assign coef_start = write_done & sel_cmd & pwdata[0];
   assign read_done = coef_req & coef_ack_sync & ready_sync & !coef_write;
 
@@ -419,7 +417,7 @@ module enc_apb_regs #(
   always_ff @(posedge pclk) begin
     if (apb_reset | !ready_sync | coef_ack_sync)
       coef_req <= 1'b0;
-    else if (coef_start & request_ok)
+    else if (coef_start)
       coef_req <= 1'b1;
   end
 

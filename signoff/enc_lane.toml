@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after floorplanning and the chains are stitc
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain; each synchronizer's output is registered once (rtop, u_apb_regs.apb_reset), and every other register and clock gate of the domain takes that register, so the domain enters reset at one edge; only PREADY and the set terms of the two request flops take presetn's synchronizer output directly, each at one flop or at the port"
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain; each synchronizer's output is registered once (rtop, u_apb_regs.apb_reset), and every other register, clock gate and request flop of the domain takes that register, as does PREADY, which is its inverse, so the domain acts on one value at each edge and enters reset at one edge"
 
 [[crossing]]
 scheme = "synchroniser"

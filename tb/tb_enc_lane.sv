@@ -86,6 +86,7 @@ module tb_enc_lane;
   int apb_first_reset = -1;
 
   int errors = 0;
+  int error_limit;
   int checked_rows = 0;
   int valid_count = 0;
   int first_valid_row = -1;
@@ -97,6 +98,10 @@ module tb_enc_lane;
   longint residual_ring [WINDOW];
   logic [11:0] last_sample = '0;
   bit core_done = 1'b0;
+  // PREADY as a master sees it at the start of its output budget, 3,200 ps before the
+  // edge (the functional constraints' output delay of the APB outputs)
+  localparam int BUDGET_PS = 3200;
+  logic budget_pready;
   bit apb_done = 1'b0;
 
   // SUM_ENABLE and the applied image, as far as the ports show them
@@ -135,9 +140,9 @@ module tb_enc_lane;
 
   task automatic report(input string kind, input string message);
     errors++;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= error_limit)
       $display("%s %s %s", kind, name, message);
-    if (errors == ERROR_LIMIT)
+    if (errors == error_limit)
       stop_fail($sformatf("%0d errors, stopped", errors));
   endtask
 
@@ -379,18 +384,15 @@ module tb_enc_lane;
     if (row[48]) begin
       checked_rows++;
       compare("apb", m, "pready", 32'(row[81]), 32'(pready));
+      compare("apb", m, "pready 3200 ps before the edge", 32'(row[81]), 32'(budget_pready));
       compare("apb", m, "pslverr", 32'(row[82]), 32'(pslverr));
       compare("apb", m, "prdata", row[80:49], prdata);
     end
 
     // request writes and completed handshakes
+    // a transfer that completes at this edge acts on the registers as they were before
+    // it, even in a row with presetn low; the reset follows at a later edge
     access = row[1] && row[2];
-    if (!row[0]) begin
-      sum_register = 16'hFFFF;
-      if (apply_open)
-        image_known = 1'b0;
-      apply_open = 1'b0;
-    end
     if (access && pready === 1'b1 && pslverr === 1'b0) begin
       if (row[3] && row[15:6] == SUM_ENABLE_WORD)
         sum_register = row[31:16];
@@ -422,16 +424,29 @@ module tb_enc_lane;
         done_coef.push_back(1'b1);
       end
     end
+    if (!row[0]) begin
+      sum_register = 16'hFFFF;
+      if (apply_open)
+        image_known = 1'b0;
+      apply_open = 1'b0;
+    end
 
     if (apb_first_reset < 0 || m <= apb_first_reset)
       return;
 
-    // pready against presetn: low from the fall of presetn, so at the first edge after
-    // it, and at the first three edges after its rise
+    // pready against presetn: the registered reset decides it at each edge, so it holds
+    // within the master's output budget; it is high at the first edge after a fall (the
+    // bench drives presetn at least 1 ps after an edge, after the registered reset has
+    // sampled), low from the second, and low at the first three edges after the rise
+    if (row[48] && budget_pready !== pready)
+      report("CHECK", $sformatf("apb row %0d pready changed within the output budget, %0d then %0d",
+                                m, budget_pready, pready));
     if (apb_high(m - 3, m) && pready !== 1'b1)
       report("CHECK", $sformatf("apb row %0d pready low although presetn has been high for four cycles", m));
-    if (apb_low(m, m) && pready !== 1'b0)
-      report("CHECK", $sformatf("apb row %0d pready high while presetn is low", m));
+    if (apb_high(m - 4, m - 1) && apb_low(m, m) && pready !== 1'b1)
+      report("CHECK", $sformatf("apb row %0d pready low at the first edge after presetn fell", m));
+    if (apb_low(m - 1, m) && pready !== 1'b0)
+      report("CHECK", $sformatf("apb row %0d pready high while presetn has been low since the edge before", m));
     if (apb_low(m - 3, m - 3) && apb_high(m - 2, m) && pready !== 1'b0)
       report("CHECK", $sformatf("apb row %0d pready high at the third edge after presetn rose", m));
 
@@ -457,6 +472,7 @@ module tb_enc_lane;
 
     for (int m = 0; m < apb_count; m++) begin
       longint reset_ps;
+      longint budget_ps;
 
       row = apb_rows[m + 1];
 
@@ -480,7 +496,20 @@ module tb_enc_lane;
       pwrite = row[3];
       paddr = row[15:4];
       pwdata = row[47:16];
-      if (reset_ps > target_ps) begin
+      // the master's sample of PREADY at the start of its budget, before or after a
+      // presetn driven late in the cycle
+      budget_ps = base_ps + 3000 + longint'(m) * PCLK_PS - BUDGET_PS;
+      if (reset_ps > target_ps && reset_ps <= budget_ps) begin
+        #((reset_ps - now_ps) * 1ps);
+        now_ps = reset_ps;
+        drive_presetn(m, row[0], reset_ps);
+      end
+      if (budget_ps > now_ps) begin
+        #((budget_ps - now_ps) * 1ps);
+        now_ps = budget_ps;
+      end
+      budget_pready = pready;
+      if (reset_ps > budget_ps) begin
         #((reset_ps - now_ps) * 1ps);
         now_ps = reset_ps;
         drive_presetn(m, row[0], reset_ps);
@@ -733,6 +762,9 @@ module tb_enc_lane;
     if (!$value$plusargs("period_ns=%f", period_ns))
       stop_fail("no +period_ns given");
     period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    // +error_limit raises the number of errors after which a run stops, for a diagnosis
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = ERROR_LIMIT;
     if (!$value$plusargs("presetn_ps=%d", presetn_ps))
       presetn_ps = 100;
     if (presetn_ps < 1 || presetn_ps > PCLK_PS - 200)

@@ -9,29 +9,26 @@ register file.
 
 ![routed top level, run L23](runs/enc_lane/enc_lane_l23_final.png)
 
-This tree is release 1.2. Its RTL holds the SUM_ENABLE register (interface, register
-map) and the mended resets of the register file: the `pclk` domain enters reset at one
-edge, PREADY falls with `presetn`, and the core's read data keep their value over a
-core reset (design review DR-23 and DR-24). The top is laid out from that RTL by the
-project's flow (run L23), on the tile of run T11 rebuilt from its own inputs, and
+This tree is release 1.3. Its RTL holds the SUM_ENABLE register (interface, register
+map) and the mended resets of the register file: one registered reset decides at each
+`pclk` edge for every register, clock gate and request of the domain and for PREADY,
+which is that register's inverse, so a transfer that a fall of `presetn` meets
+completes at the next edge and is carried out; and the core's read data keep their
+value over a core reset (design review DR-23 and DR-24). The top is laid out from that
+RTL by the project's flow, on the tile of run T11 rebuilt from its own inputs, and
 `make signoff` builds and signs off both levels.
 
-**Release 1.2 is signed off.** On this tree the tile gives SIGNOFF PASS in a release run
-(28 checks, T11's figures), and L23's top gives SIGNOFF PASS in a release run (30
-checks, DRC and LVS among them; the DRC deck ran on 286 of the die's 1,428 windows, as
-sign-off draws them). Every own check passes, `make handoff` gives HANDOFF PASS (22
-files), and `signoff/pending` is empty.
+**Release 1.3 is not signed off yet.** Its top, run L24, is built from synthesis at the
+inputs of this tree; until its figures are in, the targets table gives release 1.2's
+(run L23, commit `205b21a`, record `runs/enc_lane/release_1.2.rst`), whose RTL lets
+PREADY fall with `presetn` and drops the request of an APPLY or COEF_CMD write that a
+master sees complete within its output budget (DR-23). The tile's RTL is unchanged,
+and its release run gives SIGNOFF PASS (28 checks, T11's figures).
 
-Run L23 is built with the project's make targets at the inputs of commit `59f8753`:
-the tile's stages were up to date from L22's build of the same inputs (commit
-`4b2a8f8`, from an empty `build/`), and the top was built again from synthesis
-(record `runs/enc_lane/release_1.2.rst`). Its routed database equals L22's; the ECO
-stage now gives registers far from the clock tree clock taps of their own, which
-mended L22's clock skew (101.7 ps), port skew (63.3 ps) and clock slew (65.5 ps at TT)
-misses.
+**Release 1.2** is commit `205b21a` (tile T11, top L23).
 
-**Earlier releases** are built at their own commits and carry the two reset faults
-above. Release 1.0 is commit `d4c24da` (tile T11, top L20; `runs/release_1.0.rst`).
+**Earlier releases** are built at their own commits. Releases 1.0 and 1.1 carry the
+two reset faults above, and release 1.2 the PREADY fault of DR-23. Release 1.0 is commit `d4c24da` (tile T11, top L20; `runs/release_1.0.rst`).
 Release 1.1 is commit `5c3ff90`: SUM_ENABLE as an all-layer ECO on L20's routed top
 (run E7, rebuilt from empty by E8; `runs/release_1.1.rst`,
 `runs/enc_lane/eco_sum_enable.rst`). The ECO's patches (`eco/`), its scripts
@@ -52,7 +49,7 @@ routed tile (runs L21 and T11).
 
 ## Targets
 
-| target | limit | this tree (run L23) | run | release 1.1 (T11, E7; commit `5c3ff90`) |
+| target | limit | release 1.2 (run L23; commit `205b21a`) | run | release 1.1 (T11, E7; commit `5c3ff90`) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -86,17 +83,14 @@ routed tile (runs L21 and T11).
 
 - Sign-off's DRC deck ran on 286 of the die's 1,428 windows, as it draws them; no other
   seed was run.
-- The path from `presetn` through the synchronizer's set arc to `pready` is not timed,
-  and a fall within about 3.3 ns before a `pclk` edge can reach the request flops before
-  the master sees PREADY low, so an APPLY or COEF_CMD write can still complete with OKAY
-  without its request in that window (integration notes, Resets).
+- Release 1.3's top (run L24) is not yet signed off; the table's figures are L23's.
 - Margins on the top: setup +7.8 ps at SS (release 1.0: +12.9 ps) and flat hold +2.4 ps
   at FF (sign-off on the tile views +8.8 ps).
 - The ECO stage's clock taps are placed from an estimate; on L23 they brought the top's
   registers to 489.4 to 571.6 ps at SS, and `port_err_valid`'s move is held back by the
   setup slack of its path from `err_valid`.
-- Releases 1.0 and 1.1 carry the two reset faults (DR-23, DR-24) and stay as they were
-  signed off.
+- Releases 1.0 and 1.1 carry the two reset faults (DR-23, DR-24), and release 1.2 the
+  PREADY fault of DR-23; they stay as they were signed off.
 
 ## Use
 

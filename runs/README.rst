@@ -479,4 +479,4 @@ lines, the diagnosis and the fix of each deciding run.
      - 0
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, cell area 1,970.1 um2
-     - ``enc_lane/release_1.2.rst
+     - ``enc_lane/release_1.2.rst``

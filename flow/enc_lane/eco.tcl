@@ -135,8 +135,10 @@ proc tap_slacks {inst} {
 }
 
 # Finds the taps. Returns a list of {leaf_net tap_net stages x y target estimate pins},
-# with x and y in database units and times in ps.
-proc clock_taps {} {
+# with x and y in database units and times in ps. With late_gates set, only the gates
+# above gated trees whose registers come too late are moved, and a gate that a tap
+# already feeds is left.
+proc clock_taps {{late_gates 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slew_limit $::env(LANE_TAP_SLEW)
@@ -148,9 +150,14 @@ proc clock_taps {} {
 
   # The top's registers of clk_core, and what moves each: its own clock pin where a
   # buffer of the ungated tree drives it, or the clock pin of its clock gate where a
-  # buffer of that tree drives the gate. Others are reported and left.
+  # buffer of that tree drives the gate, directly or through the buffers of the gated
+  # tree below it. Others are reported and left. In L24 the gated trees of spine copy 2
+  # and of the filter sum's halves brought 82 registers to 600 to 611 ps at SS
+  # (5_route.spef), above the tiles' registers (572.2 ps) and the 595 ps that the
+  # specification allows, and only their gates could move them.
   set registers {}
   set movers {}
+  set deep_gates {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -160,6 +167,12 @@ proc clock_taps {} {
     dict set registers [$inst getName] [list [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
     set mover $iterm
     set driver [tap_driver [$iterm getNet]]
+    for {set hops 0} {$hops < 16 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+                      [tap_clock_source [$driver getInst]] eq "gated"} {incr hops} {
+      set input [[$driver getInst] findITerm A]
+      set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [tap_driver [$input getNet]]}]
+    }
+    set deep [expr {$hops > 0}]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set mover [[$driver getInst] findITerm CLK]
       set driver [expr {[$mover getNet] eq "NULL" ? "NULL" : [tap_driver [$mover getNet]]}]
@@ -170,6 +183,9 @@ proc clock_taps {} {
       continue
     }
     set key "[[$mover getInst] getName]/[[$mover getMTerm] getName]"
+    if {$deep} {
+      dict set deep_gates $key 1
+    }
     if {![dict exists $movers $key]} {
       dict set movers $key [list $mover {}]
     }
@@ -246,6 +262,16 @@ proc clock_taps {} {
     if {$worst_slew <= $slew_limit && $need_low <= 5 && $need_high >= -5} {
       continue
     }
+    # a gate above a gated tree moves only registers that come too late: a tap's
+    # estimate for a gate's single clock pin can be some 15 ps early, which registers
+    # just under the window can take and late ones need
+    if {[dict exists $deep_gates $key] && $need_high >= -5} {
+      continue
+    }
+    if {$late_gates && (![dict exists $deep_gates $key] ||
+                        [string match eco_clock* [[[tap_driver [$mover getNet]] getInst] getName]])} {
+      continue
+    }
     set setup_low [expr {min(0.0, $margin - $capture)}]
     set setup_high [expr {max(0.0, $launch - $margin)}]
     if {$need_low > $need_high} {
@@ -295,12 +321,20 @@ proc clock_taps {} {
       continue
     }
     set tile 0
+    # a net whose loads already see a slow clock edge feeds no tap: in L24's first ECO
+    # three taps hung on clknet_2_0_0_clk_root_centre_net_regs, whose 13 registers of
+    # the loop-delay line stand 50 um from its driver under LANE_TAP_SLEW, and their
+    # clock slew came out at 77 to 82 ps at TT in sign-off
+    set slow 0
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set tile 1
       }
+      if {[$iterm isInputSignal] && [get_property [tap_sta_pin $iterm] slew_max] > $::env(LANE_TAP_SOURCE_SLEW)} {
+        set slow 1
+      }
     }
-    if {$tile} {
+    if {$tile || $slow} {
       continue
     }
     dict set candidates [$net getName] [list [[$driver getInst] getLocation] [get_property [tap_sta_pin $driver] arrival_max_rise]]
@@ -479,6 +513,8 @@ proc insert_clock_taps {taps} {
 # LANE_TAP_BUFFER_DELAY and LANE_TAP_STAGE_DELAY: a BUFx12f of SLVT at SS with a few
 # loads beside it, and with one buffer beside it (14.2 to 14.5 ps on the routed tree's
 # delay chains).
+# LANE_TAP_SOURCE_SLEW: clock slew at SS over which a net's loads keep it from feeding
+# a tap, since the tap's buffer adds to its load.
 # LANE_TAP_REACH: farthest that a tap's buffer may stand from the net that feeds it;
 # LANE_TAP_NEAR: farthest from its source that a single buffer may serve.
 array set lane_tap_defaults {
@@ -489,6 +525,7 @@ array set lane_tap_defaults {
   LANE_TAP_SETUP_MARGIN 10
   LANE_TAP_BUFFER_DELAY 16
   LANE_TAP_STAGE_DELAY 14
+  LANE_TAP_SOURCE_SLEW 30
   LANE_TAP_REACH 65
   LANE_TAP_NEAR 15
 }
@@ -789,8 +826,27 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
   # net whose global route reached 2 of its 20 pins (RSZ-0074), so timing is repaired
   # here by sizing, threshold swaps, pin swaps and cloning alone. Setup is repaired to
   # 8 ps: from 0 here run L12 ended at +1.8 ps at sign-off, and from 5 run L13 at
-  # -3.8 ps, after the reroute of its clock nets.
-  repair_timing -setup -hold -setup_margin 8 -hold_margin 10 -repair_tns 100 -skip_buffering -verbose
+  # -3.8 ps, after the reroute of its clock nets. Hold is repaired to 20 ps: the taps'
+  # nets have no wires yet, and in L24's first ECO a path from port_sym[6] into the
+  # loop-delay line that the repair left at +10.2 ps read -11.4 ps at FF in sign-off.
+  repair_timing -setup -hold -setup_margin 8 -hold_margin 20 -repair_tns 100 -skip_buffering -verbose
+
+  # Late gated trees whose move setup held back get a second chance once the first taps
+  # and the repair have given their capture paths time: in L24 the gated tree of the
+  # filter sum's first half came at 600 to 602 ps at SS after routing (610 to 611.5 ps
+  # in sign-off after the first ECO), and its gate could not move while its path from
+  # u_filter_sum.sv4 read -29.6 ps; the first taps moved sv4 43 ps earlier, and that
+  # ECO ended with 37.3 ps of setup slack into the half's registers.
+  set late_taps [clock_taps 1]
+  utl::info FLW 779 "[llength $late_taps] clock taps for late gated trees after the repair"
+  if {[llength $late_taps]} {
+    insert_clock_taps $late_taps
+    foreach name $::tap_removed_nets {
+      dict unset marked $name
+    }
+    set clock_taps [concat $clock_taps $late_taps]
+    repair_timing -setup -hold -setup_margin 8 -hold_margin 20 -repair_tns 100 -skip_buffering -verbose
+  }
 
   # In run L14 legalization moved 15 clock buffers by up to 1.4 um to make room for the
   # repair's cells, so their nets were routed again and a capture clock of the

@@ -611,6 +611,20 @@ only at the load of the constraints, so a chip-level run should load each ``scan
 pin with about 4 fF, or allow 7 ps more on these arcs, the error measured on a view
 written with no port load (reports in ``build/checks/liberty_check``).
 
+Release 1.3
+-----------
+
+Release 1.3 changes only the register file's RTL (design review DR-23): PREADY comes
+from the registered reset and is timed as an APB output, and the first ``pclk`` edge
+after ``presetn`` falls is the last out of reset (Resets). Its ports, pins, outline and
+tile are those of release 1.2. Its top (run L24, record
+``runs/enc_lane/release_1.3.rst``) is not signed off: sign-off reads setup -14.3 ps at
+SS on one path into the filter sum, port skew of ``clk_core`` over its limit at every
+corner and clock slew over 60 ps at TT on 20 pins, and the top's latest registers
+come at 604.5 ps at SS. The views that ``make handoff`` writes from this tree are
+L24's and carry those misses; the signed-off hand-off set is release 1.2's, at commit
+``205b21a``, whose PREADY falls with ``presetn`` (the fault that release 1.3 mends).
+
 Release 1.2
 -----------
 

@@ -480,3 +480,23 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS pass
      - die 138,608.1 um2, cell area 1,970.1 um2
      - ``enc_lane/release_1.2.rst``
+   * - L24-E1
+     - ``enc_lane`` of release 1.3 (PREADY from the registered reset) from synthesis, first ECO with L23's ECO stage (24 taps, 112 hold buffers); its make recipe stopped after the database was written (script edited while it ran), stamp written from make's hash
+     - routed, ECO, views; figure run: ``slack`` fails (hold -11.4 ps at FF, 6 endpoints), ``clocks`` fails (port skew 55.8 ps at SS, clock slew 82.1 ps at TT on 18 pins); own clock check insertion 498.5 to 614.9 ps at SS (gated trees of spine copy 2 and the filter sum's first half); flat setup -0.8 ps at SS
+     - -0.8 (flat)
+     - -1.2 (flat)
+     - -11.4 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2
+     - ``enc_lane/release_1.3.rst``
+   * - L24
+     - as L24-E1 with the third ECO: gates above late gated trees get taps, no tap fed from a net whose loads see over 30 ps of clock slew at SS, hold repaired to 20 ps, a second pass for late gated trees after the repair (27 taps, 655 hold buffers; ECO 3,602 s)
+     - routed, ECO, views; figure run: 6 checks pass, ``slack`` fails (setup -14.3 ps at SS, ``u_filter_sum.sv4`` to ``half_sum[24]``, 1 endpoint), ``clocks`` fails (port skew 51.8 / 54.8 / 58.6 ps at SS / TT / FF against 47.05 ps; clock slew 65.9 ps at TT on 20 pins of the loop-delay line); own clock check insertion 500.7 to 604.5 ps at SS, spread 103.9 ps; not signed off
+     - -14.3 (sign-off)
+     - -14.3 (sign-off)
+     - +1.3 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - die 138,608.1 um2, cell area 2,045.7 um2
+     - ``enc_lane/release_1.3.rst``

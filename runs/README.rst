@@ -500,3 +500,13 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations; DRC and LVS not run
      - die 138,608.1 um2, cell area 2,045.7 um2
      - ``enc_lane/release_1.3.rst``
+   * - L24-E4
+     - L24's routed database with a fourth ECO (script not committed): registers whose launched paths miss setup move earlier, port registers within 15 ps of their mean, taps for clock slew over 44 ps at SS
+     - routed, ECO, views; figure run: setup +10.6 ps at SS, hold -2.8 ps at FF (4 endpoints), port skew 97.1 ps at SS (a gate's tap came early), clock slew 60.6 ps at TT on 5 pins; not kept
+     - +10.6 (sign-off)
+     - 0
+     - -2.8 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2
+     - ``enc_lane/release_1.3.rst``

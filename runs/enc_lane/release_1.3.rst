@@ -87,6 +87,8 @@ second ECO                      22:48 to 22:53       stopped: its gate taps move
 third ECO                       22:54 to 23:54       3,602 s; 27 taps, 655 hold buffers
 final, views                    23:54 to 00:02       final 129 s, views 381 s
 top sign-off, figure checks     00:02 to 00:05       ``slack`` and ``clocks`` fail
+fourth ECO, views, figures      00:13 to 01:42       not kept (below): port skew 97.1 ps,
+                                                     hold -2.8 ps at FF
 tile release run (3 jobs)       20:53 to 21:05       SIGNOFF PASS, 28 checks, T11's figures
 ==============================  ===================  ==========================================
 
@@ -160,7 +162,7 @@ clock skew                      fail at SS: insertion 500.7 to 604.5 ps (limit 5
                                 FF 314.2 to 415.8 ps (no limits there)
 Liberty comparison              pass at SS, TT and FF at both levels
 power workloads                 not run: the 48 tile runs in place were stopped to free the
-                                machine for another ECO (below)
+                                machine for the fourth ECO (below)
 ==============================  ==============================================================
 
 Not run or open
@@ -176,7 +178,13 @@ Not run or open
   half's gate move; port registers held in a narrower window, since sign-off reads the
   earliest on its early arrival; taps for the loop-delay line's counters, whose leaf
   stands 50 um from its registers.
-* A fourth ECO was started on L24's routed database after these figures, with the
-  first three of those steps (a register whose launched paths miss setup moves earlier,
-  a window of 15 ps for port registers, taps for clock slew over 44 ps at SS); its
-  result is not part of this record.
+* A fourth ECO (00:13 to 01:27, 4,462 s, its script not committed) tried the first three of those steps on L24's routed database: a register
+  whose launched paths miss setup moves earlier (``u_filter_sum.sv4`` to 518.6 ps),
+  port registers held within 15 ps of their mean, taps for clock slew over 44 ps at SS
+  (32 taps in the first pass; the second pass moved the first half's gate). Its figure
+  run read setup +10.6 ps at SS, but hold -2.8 ps at FF (4 endpoints,
+  ``u_core_ctrl.u_apply_sync.u_stage2`` to ``apply_ack``), port skew 97.1 ps at SS
+  (``port_sample[2]`` at 423.4 ps: the tap that was to bring its gate 14 ps later
+  brought it earlier) and clock slew 60.6 ps at TT on 5 clock pins of the register
+  file. It was not kept; the tap estimate for a gate's single clock pin is the weak
+  point, and a stage that places taps on the extracted routed database would remove it.

@@ -37,6 +37,7 @@ LANE_BACKEND_SETTINGS = $(LANE_SETTINGS) $(LANE_FLOW)/backend.mk
 LANE_CTS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_trunk.tcl
 LANE_ROUTE_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/route_layers.tcl
 LANE_ECO_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl $(LANE_ROOT)/flow/common/via_resistance.tcl
+LANE_TRIM_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/extract.tcl $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/trim.tcl $(LANE_ROOT)/flow/common/via_resistance.tcl
 LANE_FINAL_INPUTS = $(LANE_BACKEND_SETTINGS)
 LANE_VIEWS_INPUTS = $(LANE_BACKEND_SETTINGS) $(LANE_FLOW)/views.tcl $(LANE_ROOT)/flow/common/via_resistance.tcl $(LANE_FLOW)/views_model.sh $(LANE_FLOW)/views_model.tcl \
 	$(addprefix $(TILE_VIEWS)/,enc_tile.v enc_tile_slow.spef enc_tile_typical.spef enc_tile_fast.spef)
@@ -49,9 +50,14 @@ LANE_ROUTE_COMMAND = $(LANE_BACKEND) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_1_grt 
 LANE_ECO_COMMAND = $(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
 	$(LANE_BACKEND) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# The final report reads 6_1_fill.odb, which stands for the database after the ECO
+# The trim swaps threshold voltages on the ECO's routed database, timed on its own
+# extraction; no wire changes.
+LANE_TRIM_COMMAND = $(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_5_extract LANE_EXTRACT=5_4_eco && \
+	$(LANE_BACKEND) run RUN_SCRIPT=$(LANE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim
+
+# The final report reads 6_1_fill.odb, which stands for the database after the trim
 # here, because the top has no metal fill.
-LANE_FINAL_COMMAND = cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/6_1_fill.odb && \
+LANE_FINAL_COMMAND = cp $(LANE_RESULTS)/5_5_trim.odb $(LANE_RESULTS)/6_1_fill.odb && \
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc && \
 	$(LANE_BACKEND) do-6_final.sdc do-6_report do-gds
 
@@ -82,7 +88,7 @@ define lane_stage
 	echo "enc_lane $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LANE_STAMPS)/times.txt
 endef
 
-.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views \
+.PHONY: lane-tile-views lane-tile-early lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-trim lane-final lane-views \
 	lane-early lane-check lane-timing lane-clock lane-picture lane-ci
 
 # The tile's own flow brings its views up to date. LANE_TILE_TARGET= takes them as they
@@ -110,8 +116,11 @@ lane-route: lane-cts
 lane-eco: lane-route
 	$(call lane_stage,eco,$(LANE_ECO_INPUTS),route,$(LANE_RESULTS)/5_4_eco.odb,$(LANE_ECO_COMMAND))
 
-lane-final: lane-eco
-	$(call lane_stage,final,$(LANE_FINAL_INPUTS),eco,$(LANE_RESULTS)/6_final.gds,$(LANE_FINAL_COMMAND))
+lane-trim: lane-eco
+	$(call lane_stage,trim,$(LANE_TRIM_INPUTS),eco,$(LANE_RESULTS)/5_5_trim.odb,$(LANE_TRIM_COMMAND))
+
+lane-final: lane-trim
+	$(call lane_stage,final,$(LANE_FINAL_INPUTS),trim,$(LANE_RESULTS)/6_final.gds,$(LANE_FINAL_COMMAND))
 
 lane-views: lane-final
 	$(call lane_stage,views,$(LANE_VIEWS_INPUTS),final,$(LANE_BUILD)/views/enc_lane.lef,$(LANE_VIEWS_COMMAND))

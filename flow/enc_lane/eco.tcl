@@ -1,10 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
-read_sdc $::env(LANE_SDC)
+# The parasitics come before the constraints, as in sign-off: the SDC's reference for
+# the ports' delays is the register nearest the mean arrival of the clock, which it
+# picks from the timing at the time it is read. Read before the parasitics, it picked
+# another register, and in L24-E5 sign-off read hold -6.6 ps at FF from err_sign to
+# port_err_sign where this stage's repair had seen it within its margin.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+read_sdc $::env(LANE_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -67,14 +72,15 @@ proc tap_sta_pin {iterm} {
 }
 
 # Registers on port paths: reached from an input port, or reaching an output port,
-# through combinational cells. Scan, test and reset ports are held or untimed in the
-# functional mode and are left out.
+# through combinational cells. The scan enable, test and reset ports are held or untimed
+# in the functional mode and are left out; scan inputs and outputs are timed there, and
+# sign-off counts the registers on their paths (53 registers of clk_core in L24, where
+# this procedure had found 45 without them).
 proc tap_port_registers {block} {
   set registers {}
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    if {$port in {clk_core pclk presetn rst_core_n scan_en test_mode} || [string match scan_* $port] ||
-        [$bterm getNet] eq "NULL"} {
+    if {$port in {clk_core pclk presetn rst_core_n scan_en test_mode} || [$bterm getNet] eq "NULL"} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -137,8 +143,10 @@ proc tap_slacks {inst} {
 # Finds the taps. Returns a list of {leaf_net tap_net stages x y target estimate pins},
 # with x and y in database units and times in ps. With late_gates set, only the gates
 # above gated trees whose registers come too late are moved, and a gate that a tap
-# already feeds is left.
+# already feeds is left. Gates above gated trees whose registers come too early are left
+# in ::tap_delay_chains as {clock_pin stages}.
 proc clock_taps {{late_gates 0}} {
+  set ::tap_delay_chains {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slew_limit $::env(LANE_TAP_SLEW)
@@ -201,16 +209,24 @@ proc clock_taps {{late_gates 0}} {
   set high [expr {$tiles + $::env(LANE_TAP_LATE)}]
   set low [expr {$high - $::env(LANE_TAP_SPREAD)}]
 
-  # window around the mean of the registers on port paths
+  # window of the registers on port paths, around the mean arrival of all the top's
+  # registers of clk_core: sign-off holds each port register's arrival (the mean of its
+  # early and late arrival) within 5% of the period of that mean, not of the port
+  # registers' own mean. In L24 the port registers' own mean at SS lay some 30 ps under
+  # the mean of all 1,677 registers (521.1 ps in sign-off), and the 28 port registers
+  # behind the gates of port_sample and port_sym, inside the former window, came 52 ps
+  # under it.
   set port_registers {}
-  set sum 0.0
   foreach name [tap_port_registers $block] {
     if {[dict exists $registers $name]} {
       dict set port_registers $name 1
-      set sum [expr {$sum + [lindex [dict get $registers $name] 0]}]
     }
   }
-  set port_mean [expr {[dict size $port_registers] ? $sum / [dict size $port_registers] : $tiles}]
+  set sum 0.0
+  dict for {name entry} $registers {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set port_mean [expr {[dict size $registers] ? $sum / [dict size $registers] : $tiles}]
   set port_low [expr {max($low, $port_mean - $port_window)}]
   set port_high [expr {min($high, $port_mean + $port_window)}]
   if {$port_low > $port_high} {
@@ -219,7 +235,7 @@ proc clock_taps {{late_gates 0}} {
     set port_low [expr {$port_mean - $port_window}]
     set port_high [expr {$port_mean + $port_window}]
   }
-  utl::info FLW 790 [format "clock taps: tiles' registers %.1f ps, window %.1f to %.1f ps; %d registers on port paths, mean %.1f ps, window %.1f to %.1f ps" \
+  utl::info FLW 790 [format "clock taps: tiles' registers %.1f ps, window %.1f to %.1f ps; %d registers on port paths, mean of all %.1f ps, window %.1f to %.1f ps" \
     $tiles $low $high [dict size $port_registers] $port_mean $port_low $port_high]
   dict for {name entry} $registers {
     lassign $entry arrival slew fixed
@@ -262,11 +278,17 @@ proc clock_taps {{late_gates 0}} {
     if {$worst_slew <= $slew_limit && $need_low <= 5 && $need_high >= -5} {
       continue
     }
-    # a gate above a gated tree moves only registers that come too late: a tap's
-    # estimate for a gate's single clock pin can be some 15 ps early, which registers
-    # just under the window can take and late ones need
+    # A gate above a gated tree takes a tap only for registers that come too late. A
+    # tap's estimate for a gate's single clock pin was 7 to 46 ps off in L24 (a tap
+    # meant to bring port_sample's gate 14 ps later brought it 32 ps earlier), so a gate
+    # whose registers come too early gets a chain of delay buffers beside its clock pin
+    # instead, whose short wires the estimate reads well.
+    set chain 0
     if {[dict exists $deep_gates $key] && $need_high >= -5} {
-      continue
+      if {$late_gates || $need_low <= 5} {
+        continue
+      }
+      set chain 1
     }
     if {$late_gates && (![dict exists $deep_gates $key] ||
                         [string match eco_clock* [[[tap_driver [$mover getNet]] getInst] getName]])} {
@@ -280,9 +302,33 @@ proc clock_taps {{late_gates 0}} {
       set need_high $need_low
     }
     set shift [expr {min(max(0.0, $need_low), $need_high)}]
+    # A pin that moves anyway and whose registers launch a path short of
+    # LANE_TAP_SETUP_MARGIN comes earlier by what that path lacks, as far as its window
+    # and the paths that it captures allow. In L24 u_filter_sum.sv4 (launching -29.6 ps
+    # into the filter sum's first half before the ECO) got a tap at its own arrival for
+    # its clock slew, and the path ended at -14.3 ps in sign-off.
+    if {$launch < $margin} {
+      set shift [expr {max(min($shift, $launch - $margin), $need_low, $setup_low)}]
+    }
     if {$shift < $setup_low || $shift > $setup_high} {
       utl::warn FLW 795 [format "%s: setup allows a shift of %.1f to %.1f ps, the window wants %.1f ps" $key $setup_low $setup_high $shift]
       set shift [expr {min(max($shift, $setup_low), $setup_high)}]
+    }
+    # a tap that would move nothing and mend no slew is left out, so that a gate that
+    # setup holds back stays free for the second pass
+    if {abs($shift) < 2 && $worst_slew <= $slew_limit} {
+      continue
+    }
+    if {$chain} {
+      # enough stages to reach the window, fewer where its top or setup bounds them
+      set stages [expr {max(1, int(ceil($shift / $::env(LANE_TAP_DELAY_STAGE))))}]
+      if {$stages > 1 && $stages * $::env(LANE_TAP_DELAY_STAGE) > min($need_high, $setup_high)} {
+        set stages [expr {max(1, int(floor(min($need_high, $setup_high) / $::env(LANE_TAP_DELAY_STAGE))))}]
+      }
+      lappend ::tap_delay_chains [list $mover $stages]
+      utl::info FLW 826 [format "%s (%d registers%s): clock pin %.1f ps, setup slack %.1f ps captured and %.1f ps launched, wants %.1f ps later: %d delay buffers" \
+        $key [llength $names] [expr {$port ? ", on a port path" : ""}] $pin_arrival $capture $launch $shift $stages]
+      continue
     }
     set earliest [expr {$pin_arrival + min($shift, max($need_low, $setup_low))}]
     set latest [expr {$pin_arrival + max($shift, min($need_high, $setup_high))}]
@@ -500,15 +546,122 @@ proc insert_clock_taps {taps} {
   return $count
 }
 
+# Builds the delay chains that clock_taps left in ::tap_delay_chains: each a chain of
+# LANE_CLOCK_DELAY_BUFFER cells beside a gate's clock pin, between the gate and the net
+# that fed it, their nets of type CLOCK.
+proc insert_delay_chains {chains} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(LANE_CLOCK_DELAY_BUFFER)]
+  set count 0
+  foreach chain $chains {
+    lassign $chain iterm stages
+    set gate [$iterm getInst]
+    set source [$iterm getNet]
+    lassign [$gate getLocation] x y
+    while {[$block findInst eco_delay_${count}_0] ne "NULL"} {
+      incr count
+    }
+    set input $source
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set inst [odb::dbInst_create $block $master eco_delay_${count}_$stage]
+      $inst setLocation [expr {$x - ($stage + 1) * [$master getWidth]}] $y
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block eco_delay_${count}_${stage}_net]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      set input $output
+    }
+    $iterm disconnect
+    $iterm connect $input
+    utl::info FLW 827 [format "eco_delay_%d: %d delay buffers from %s to %s/%s" $count $stages [$source getName] \
+      [$gate getName] [[$iterm getMTerm] getName]]
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+# Leaves of pclk whose registers see more than LANE_TAP_SLEW of clock slew at SS get a
+# LANE_CLOCK_BUFFER at the centre of those registers (with the leaf's other loads within
+# 10 um of it), fed from the leaf. In L24's fourth ECO the leaf
+# clknet_2_3_0_u_apb_regs.pair_clk (10 loads, BUFx12f) came out at 62.8 ps at SS and
+# 60.6 ps at TT after the reroute; pclk has no arrival window but its hold checks, which
+# the repair after the taps keeps.
+proc pclk_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set worst 0
+  foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $::env(LANE_TAP_SLEW)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  utl::info FLW 828 [format "pclk: worst register clock slew %.1f ps at SS, %d leaves over %.1f ps" $worst [dict size $leaves] $::env(LANE_TAP_SLEW)]
+  set count 0
+  dict for {name iterms} $leaves {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $iterms]}]
+    set cy [expr {$sy / [llength $iterms]}]
+    set loads $iterms
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $loads} {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $cx) + abs($y - $cy) <= 10 * $dbu} {
+          lappend loads $iterm
+        }
+      }
+    }
+    while {[$block findInst eco_pclk_$count] ne "NULL"} {
+      incr count
+    }
+    set master [[ord::get_db] findMaster $::env(LANE_CLOCK_BUFFER)]
+    set inst [odb::dbInst_create $block $master eco_pclk_$count]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_pclk_${count}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet $name]
+    [$inst findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 831 [format "eco_pclk_%d on %s at %.1f, %.1f um: %d loads" $count $name \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [llength $loads]]
+    incr count
+  }
+  return $count
+}
+
 # settings of the clock taps
-# LANE_TAP_SLEW: clock slew at SS over which a register gets a tap, 8 ps under the
-# limit of 60 ps at TT, which routed wires reach alike at both corners.
+# LANE_TAP_SLEW: clock slew at SS over which a register gets a tap, 16 ps under the
+# limit of 60 ps at TT: routed wires reach about the same slew at both corners, and in
+# L24 registers of the loop-delay line's counters under 52 ps at SS before the ECO
+# (the former setting) read up to 65.9 ps at TT in sign-off once their leaf had been
+# routed again.
 # LANE_TAP_LATE and LANE_TAP_SPREAD: the window of arrivals runs from 15 ps above the
 # middle of the tiles' registers (about their latest) down by 88 ps, which leaves 12 ps
 # of the 100 ps spread for the ECO's reroute and sign-off's extraction (L22: +2 to +3 ps
 # from the routed estimate to sign-off's at both ends).
-# LANE_TAP_PORT_WINDOW: registers on port paths are held within 25 ps of their mean,
-# where sign-off allows 47 ps.
+# LANE_TAP_PORT_WINDOW: registers on port paths are held within 25 ps of the mean of
+# all the top's registers, where sign-off allows 47 ps. Sign-off reads a register at the
+# mean of its early and late arrival (port_sample[2] at 423.4 ps at SS in L24's fourth
+# ECO, with 393.1 and 453.7 ps), and the late arrival that the window uses lies about
+# 5% above that, as does the mean.
+# LANE_TAP_DELAY_STAGE: a LANE_CLOCK_DELAY_BUFFER beside another at SS, late (13.7 to
+# 14.2 ps early on the routed trunk's delay chain).
 # LANE_TAP_SETUP_MARGIN: setup slack that a move must leave.
 # LANE_TAP_BUFFER_DELAY and LANE_TAP_STAGE_DELAY: a BUFx12f of SLVT at SS with a few
 # loads beside it, and with one buffer beside it (14.2 to 14.5 ps on the routed tree's
@@ -518,10 +671,11 @@ proc insert_clock_taps {taps} {
 # LANE_TAP_REACH: farthest that a tap's buffer may stand from the net that feeds it;
 # LANE_TAP_NEAR: farthest from its source that a single buffer may serve.
 array set lane_tap_defaults {
-  LANE_TAP_SLEW 52
+  LANE_TAP_SLEW 44
   LANE_TAP_LATE 15
   LANE_TAP_SPREAD 88
   LANE_TAP_PORT_WINDOW 25
+  LANE_TAP_DELAY_STAGE 15
   LANE_TAP_SETUP_MARGIN 10
   LANE_TAP_BUFFER_DELAY 16
   LANE_TAP_STAGE_DELAY 14
@@ -588,7 +742,7 @@ utl::info FLW 764 "[dict size $marked] signal nets in the router's markers"
 # of clock slew at SS, or outside the window of arrivals, get clock buffers of their
 # own fed from the tree
 set clock_taps [clock_taps]
-utl::info FLW 778 "[llength $clock_taps] clock taps"
+utl::info FLW 778 "[llength $clock_taps] clock taps, [llength $::tap_delay_chains] delay chains"
 
 # data pins over the slew limit
 # Loads that the routed wires bring within 20% of the slew limit at SS (run L12: 9 pins
@@ -639,7 +793,7 @@ dict for {name entries} $slew_loads {
     }
   }
 }
-utl::info FLW 782 "[dict size $slew_loads] nets with loads over 80% of the slew limit at SS"
+utl::info FLW 824 "[dict size $slew_loads] nets with loads over 80% of the slew limit at SS"
 
 # weak drivers of long nets
 # Signals between the south pins and the middle channel run about 125 um through the
@@ -715,7 +869,7 @@ utl::info FLW 784 "[llength $weak_drivers] weak drivers of long nets become BUFx
 # routing read it a few picoseconds better than extraction does.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 8e-12}]
-if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
+if {[llength $bare] || [llength $clock_taps] || [llength $::tap_delay_chains] || [dict size $slew_loads] || [llength $weak_drivers] || $setup_miss || $hold_miss || [dict size $marked]} {
   remove_fillers
   foreach entry $weak_drivers {
     lassign $entry driver master
@@ -746,12 +900,14 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
       insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
         -buffer_name $buffer -net_name ${buffer}_net
     }
-    utl::info FLW 762 "buffered $name"
+    utl::info FLW 821 "buffered $name"
   }
   insert_clock_taps $clock_taps
   foreach name $::tap_removed_nets {
     dict unset marked $name
   }
+  insert_delay_chains $::tap_delay_chains
+  pclk_leaf_buffers
 
   # Routed wires over the slew limit get a repeater halfway between their driver and
   # the loads that see the slew. The resizer times every net that an edit touches with
@@ -785,7 +941,7 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
     set location [list [expr {($dx + $cx) / 2 / $dbu}] [expr {($dy + $cy) / 2 / $dbu}]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
       -buffer_name eco_repeater_$count -net_name eco_repeater_${count}_net
-    utl::info FLW 781 [format "eco_repeater_%d on %s at %.1f, %.1f um: %s" $count $name {*}$location \
+    utl::info FLW 823 [format "eco_repeater_%d on %s at %.1f, %.1f um: %s" $count $name {*}$location \
       [join [lmap pin $pins {get_full_name $pin}] {, }]]
     incr count
   }
@@ -983,7 +1139,7 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 761 "[dict size $nets] nets are routed again"
+  utl::info FLW 820 "[dict size $nets] nets are routed again"
 
   # The global router routes every net that has no wire at this point, that is the nets
   # above, and leaves the guides of the rest as the route stage made them; it does not
@@ -1017,7 +1173,7 @@ if {[llength $bare] || [llength $clock_taps] || [dict size $slew_loads] || [llen
     odb::dbWire_destroy [$net getWire]
     incr count
   }
-  utl::info FLW 780 "$count nets lose their wires and are routed again from the global routes, $kept clock nets keep theirs"
+  utl::info FLW 822 "$count nets lose their wires and are routed again from the global routes, $kept clock nets keep theirs"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -28,7 +28,7 @@ set stream [open $::env(LANE_SDC)]
 set text [read $stream]
 close $stream
 if {![regsub {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]} {
-  utl::error FLW 771 "no set_driving_cell on all_inputs in $::env(LANE_SDC)"
+  utl::error FLW 825 "no set_driving_cell on all_inputs in $::env(LANE_SDC)"
 }
 set sdc $views/enc_lane_views.sdc
 set stream [open $sdc w]

@@ -180,7 +180,7 @@ proc clock_halos {block layers} {
           set obstruction [odb::dbObstruction_create $block $layer {*}$box]
           if {$obstruction eq "NULL"} {
             odb::delete_dbWireDecoder $dec
-            utl::error FLW 819 "no obstruction beside [$net getName] on [$layer getName]"
+            utl::error FLW 839 "no obstruction beside [$net getName] on [$layer getName]"
           }
           lappend made $obstruction
         }

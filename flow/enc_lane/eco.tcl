@@ -662,6 +662,8 @@ proc pclk_leaf_buffers {} {
 # 5% above that, as does the mean.
 # LANE_TAP_DELAY_STAGE: a LANE_CLOCK_DELAY_BUFFER beside another at SS, late (13.7 to
 # 14.2 ps early on the routed trunk's delay chain).
+# LANE_HOLD_CHAIN_BUFFER: the delay buffer of the hold chains after the repair, about
+# 10 ps at FF and 25 to 30 ps at SS (the repair's own hold buffers on L24-E6).
 # LANE_TAP_SETUP_MARGIN: setup slack that a move must leave.
 # LANE_TAP_BUFFER_DELAY and LANE_TAP_STAGE_DELAY: a BUFx12f of SLVT at SS with a few
 # loads beside it, and with one buffer beside it (14.2 to 14.5 ps on the routed tree's
@@ -676,6 +678,7 @@ array set lane_tap_defaults {
   LANE_TAP_SPREAD 88
   LANE_TAP_PORT_WINDOW 25
   LANE_TAP_DELAY_STAGE 15
+  LANE_HOLD_CHAIN_BUFFER BUFx2_ASAP7_75t_R
   LANE_TAP_SETUP_MARGIN 10
   LANE_TAP_BUFFER_DELAY 16
   LANE_TAP_STAGE_DELAY 14
@@ -1003,6 +1006,56 @@ if {[llength $bare] || [llength $clock_taps] || [llength $::tap_delay_chains] ||
     set clock_taps [concat $clock_taps $late_taps]
     repair_timing -setup -hold -setup_margin 8 -hold_margin 20 -repair_tns 100 -skip_buffering -verbose
   }
+
+  # Endpoints that the repair left under half its hold margin at FF get a chain of
+  # LANE_HOLD_CHAIN_BUFFER cells beside their register, as many as the margin needs at
+  # 10 ps each and as setup at SS allows at 30 ps each. In L24-E6 the repair stopped
+  # improving port_err_sign's hold from err_sign at -6.6 ps after 140 of its 820
+  # iterations, with 150 ps of setup on the path at SS, and sign-off read -0.3 ps after
+  # the trim's flavour swaps.
+  set fast_scene [lindex $::env(CORNERS) end]
+  set slow_scene [lindex $::env(CORNERS) 0]
+  set stuck {}
+  foreach path_end [find_timing_paths -scenes $fast_scene -path_delay min -slack_max 10 -group_path_count 50 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    lappend stuck [$path_end pin]
+  }
+  set chain_master [[ord::get_db] findMaster $::env(LANE_HOLD_CHAIN_BUFFER)]
+  set chain_count 0
+  foreach pin $stuck {
+    set iterm [sta::sta_to_db_pin $pin]
+    set holds [find_timing_paths -to $pin -scenes $fast_scene -path_delay min -group_path_count 1]
+    set hold [expr {[llength $holds] ? [[lindex $holds 0] slack] * 1e12 : 1e9}]
+    set setups [find_timing_paths -to $pin -scenes $slow_scene -path_delay max -group_path_count 1]
+    set setup [expr {[llength $setups] ? [[lindex $setups 0] slack] * 1e12 : 1e9}]
+    if {$iterm eq "NULL" || $hold >= 10 ||
+        ([[$iterm getInst] findITerm CLK] eq "NULL" && ![string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+      continue
+    }
+    set stages [expr {min(int(ceil((20 - $hold) / 10.0)), int(floor(($setup - 10) / 30.0)))}]
+    if {$stages < 1} {
+      utl::warn FLW 848 [format "%s: hold %.1f ps at FF, setup %.1f ps at SS leaves no room for a delay buffer" [get_full_name $pin] $hold $setup]
+      continue
+    }
+    set inst [$iterm getInst]
+    set input [$iterm getNet]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $chain_master eco_hold_${chain_count}_$stage]
+      $buffer setLocation [expr {$x - ($stage + 1) * [$chain_master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block eco_hold_${chain_count}_${stage}_net]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+    }
+    $iterm disconnect
+    $iterm connect $input
+    utl::info FLW 849 [format "eco_hold_%d: %d delay buffers before %s (hold %.1f ps at FF, setup %.1f ps at SS)" \
+      $chain_count $stages [get_full_name $pin] $hold $setup]
+    incr chain_count
+  }
+  global_connect
 
   # In run L14 legalization moved 15 clock buffers by up to 1.4 um to make room for the
   # repair's cells, so their nets were routed again and a capture clock of the

@@ -25,7 +25,7 @@ Each level's views are written from its final database,
 
    * - view
      - tile file, run T11
-     - top file, run L20
+     - top file, run L24-E7
      - make target
    * - GDS
      - ``build/enc_tile/results/6_final.gds``
@@ -617,13 +617,19 @@ Release 1.3
 Release 1.3 changes only the register file's RTL (design review DR-23): PREADY comes
 from the registered reset and is timed as an APB output, and the first ``pclk`` edge
 after ``presetn`` falls is the last out of reset (Resets). Its ports, pins, outline and
-tile are those of release 1.2. Its top (run L24, record
-``runs/enc_lane/release_1.3.rst``) is not signed off: sign-off reads setup -14.3 ps at
-SS on one path into the filter sum, port skew of ``clk_core`` over its limit at every
-corner and clock slew over 60 ps at TT on 20 pins, and the top's latest registers
-come at 604.5 ps at SS. The views that ``make handoff`` writes from this tree are
-L24's and carry those misses; the signed-off hand-off set is release 1.2's, at commit
-``205b21a``, whose PREADY falls with ``presetn`` (the fault that release 1.3 mends).
+tile are those of release 1.2. Its top (run L24-E7, record
+``runs/enc_lane/release_1.3.rst``) was routed from synthesis by the flow and finished
+by the ECO stage and the trim. Its release run gives SIGNOFF PASS (30 checks): setup +15.8 ps at SS, hold +3.2 ps at FF, IR drop 1.32% on VDD and 1.40% on VSS; ``make handoff`` collects its views.
+
+The ECO stage holds the top's 53 registers on port paths of ``clk_core`` (the scan
+ports' included) within 25 ps of the mean arrival of all the top's registers of that
+clock, which is where sign-off measures port skew (5% of the period, 47.05 ps), and
+the SDC's port budgets count from the register nearest that mean. The registers behind
+the gates of ``port_sample``, ``port_sym``, loop-delay entry 0 and output-stage delays
+1 to 3 and spine copy 0's symbol gate take a chain of one to three BUFx2 (SLVT) delay
+buffers before their gate, and the register file's ``pair_clk`` leaf a clock buffer of
+its own. The views in ``build/enc_lane/views`` carry them. Sign-off of L24-E7 reads
+port skew of ``clk_core`` at 25.6, 21.2 and 30.3 ps at SS, TT and FF, and clock slew at most 35.3 ps at TT.
 
 Release 1.2
 -----------

@@ -510,3 +510,33 @@ lines, the diagnosis and the fix of each deciding run.
      - 0 router violations
      - die 138,608.1 um2
      - ``enc_lane/release_1.3.rst``
+   * - L24-E5
+     - L24's routed database with the fifth ECO (port registers as sign-off counts them, held within 25 ps of the mean of all registers; delay chains for early gates; registers whose launched paths miss setup move earlier; taps for clock slew over 44 ps at SS; a buffer on the ``pclk`` leaf over it) and the new trim stage (threshold-voltage swaps on the extracted database)
+     - routed, ECO, trim, views; figure run: ``clocks`` passes every item (port skew and clock slew within limits), ``slack`` fails on hold -6.6 ps at FF (``err_sign`` to ``port_err_sign``, 2 endpoints; the SDC's port reference was read before the parasitics); own checks pass but flat timing (setup -0.3 ps at SS into tile 9's command gate); insertion 500.5 to 582.0 ps, spread 81.5 ps
+     - +18.3 (sign-off), -0.3 (flat)
+     - -0.3 (flat)
+     - -6.6 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2, cell area 2,055.6 um2
+     - ``enc_lane/release_1.3.rst``
+   * - L24-E6
+     - as L24-E5 with the ECO stage and the trim reading the parasitics before the SDC (the ports' reference register as sign-off's), and the trim's margins for paths from the ports (10 ps of hold) and into the tiles (every cell faster under 60 ps on the tile's view)
+     - routed, ECO, trim, views; figure run: ``clocks`` passes (port skew 24.7 / 20.4 / 29.0 ps at SS / TT / FF, clock slew 35.2 ps at TT), ``slack`` fails on hold -0.3 ps at FF (``port_err_sign``, where the repair had stopped at -6.6 ps); a hold patch routed beside the kept wires was stopped (329 router violations after its first round); not kept
+     - +19.7 (sign-off)
+     - 0
+     - -0.3 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - die 138,608.1 um2
+     - ``enc_lane/release_1.3.rst``
+   * - L24-E7
+     - as L24-E6 with delay chains in the ECO stage before the endpoints that its hold repair leaves under half its margin; release 1.3's top
+     - routed, ECO, trim, views, hand-off; figure run: 8 checks pass; release run SIGNOFF PASS (30 checks; IR 1.32% / 1.40%); every own check passes (insertion 500.7 to 587.9 ps, spread 87.2 ps, flat setup +15.8 ps, flat hold +3.2 ps at FF, idle 4.2%, partial 16.3%)
+     - +15.8 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - die 138,608.1 um2, cell area 2,056.0 um2
+     - ``enc_lane/release_1.3.rst``

@@ -2,19 +2,19 @@ name,figure,value
 enc_lane,bench_msym_per_s,1062.7
 enc_lane,bench_residual_first,90.27
 enc_lane,bench_residual_last,5.14
-enc_lane,cell_area_um2,1970.14
+enc_lane,cell_area_um2,2056
 enc_lane,core_area_um2,138001
 enc_lane,die_area_um2,138608
 enc_lane,excepted_endpoints,656
 enc_lane,exceptions,14
-enc_lane,hold_slack_ns,0.008754
+enc_lane,hold_slack_ns,0.003244
 enc_lane,max_delays_ns,10.941
 enc_lane,period_ns,0.941
-enc_lane,power_mw,265.128
-enc_lane,setup_slack_ns,0.007782
-enc_lane,synth_cells,8611
+enc_lane,power_mw,265.479
+enc_lane,setup_slack_ns,0.015787
+enc_lane,synth_cells,8695
 enc_lane,timed_endpoints,11338
-enc_lane,wire_length_um,237686
+enc_lane,wire_length_um,239694
 enc_lane_sum_enable,bench_msym_per_s,1062.7
 enc_lane_sum_enable,bench_residual_first,90.27
 enc_lane_sum_enable,bench_residual_last,5.14

@@ -4,7 +4,8 @@ Release 1.3: one registered reset in the register file, and the top laid out aga
 Release 1.2's register file still let ``presetn``'s synchronizer output reach PREADY
 and the set terms of its two requests directly. The mend is an RTL change, so the top
 was laid out again from synthesis (run L24), on the tile of T11 rebuilt from its own
-inputs, whose RTL is unchanged.
+inputs, whose RTL is unchanged, and finished from L24's routed database by the ECO
+stage and the trim (run L24-E7).
 
 The fault
 ---------
@@ -70,7 +71,9 @@ Run L24
 -------
 
 L24 was built with the project's make targets: synthesis to routing at the inputs of
-commit ``0f6f6f2``, the ECO stage of the third ECO at those of commit ``9c10b8d``. The
+commit ``0f6f6f2``, the ECO stage of the third ECO at those of commit ``9c10b8d``.
+Runs L24-E5 to L24-E7 (below) start from L24's routed database; the release is
+L24-E7, whose ECO and trim ran at the inputs of commit ``7e0e39a``. The
 tile's stages were up to date (its RTL and flow inputs are unchanged), and the top was
 built from synthesis. Thread counts are pinned (8, and 12 for the top's detailed
 routing and ECO).
@@ -89,6 +92,16 @@ final, views                    23:54 to 00:02       final 129 s, views 381 s
 top sign-off, figure checks     00:02 to 00:05       ``slack`` and ``clocks`` fail
 fourth ECO, views, figures      00:13 to 01:42       not kept (below): port skew 97.1 ps,
                                                      hold -2.8 ps at FF
+fifth ECO to figures            03:01 to 04:19       L24-E5 (below): ECO 3,928 s, trim 49 s;
+                                                     hold -6.6 ps at FF
+sixth ECO to figures            04:24 to 05:54       L24-E6: ECO 4,498 s, trim 59 s; hold
+                                                     -0.3 ps at FF
+hold patch on L24-E6            05:52 to 06:37       stopped (below)
+seventh ECO to figures          06:37 to 08:15       L24-E7: ECO 4,413 s, trim about 60 s;
+                                                     every figure check passes
+release run                     08:15 to 08:54       SIGNOFF PASS, 30 checks
+tile power runs in place        03:00 to 07:55       48 of 48 (two and five jobs); lane
+                                                     runs and ratios 08:12 to 08:27
 tile release run (3 jobs)       20:53 to 21:05       SIGNOFF PASS, 28 checks, T11's figures
 ==============================  ===================  ==========================================
 
@@ -165,26 +178,178 @@ power workloads                 not run: the 48 tile runs in place were stopped 
                                 machine for the fourth ECO (below)
 ==============================  ==============================================================
 
+Fourth ECO (L24-E4)
+-------------------
+
+A fourth ECO (00:13 to 01:27, 4,462 s, its script not committed) tried three steps on
+L24's routed database: a register whose launched paths miss setup moves earlier
+(``u_filter_sum.sv4`` to 518.6 ps), port registers held within 15 ps of their mean,
+taps for clock slew over 44 ps at SS (32 taps in the first pass; the second pass moved
+the first half's gate). Its figure run read setup +10.6 ps at SS, but hold -2.8 ps at
+FF (4 endpoints, ``u_core_ctrl.u_apply_sync.u_stage2`` to ``apply_ack``), port skew
+97.1 ps at SS (``port_sample[2]`` at 423.4 ps: the tap that was to bring its gate 14 ps
+later brought it earlier) and clock slew 60.6 ps at TT on 5 clock pins of the register
+file. It was not kept: the tap estimate for a gate's single clock pin was the weak
+point, and the port registers' window was not what sign-off measures (below).
+
+What sign-off's port skew reads
+-------------------------------
+
+The trim stage (below) measures port skew as sign-off does, and on L24-E4's database it
+read 97.2 ps at SS where sign-off read 97.1 ps. Sign-off takes each register on a port
+path at the mean of its early and late clock arrival (``port_sample[2]`` at 423.4 ps,
+from 393.1 and 453.7 ps) and holds it within 5% of the period of the mean arrival of
+all 1,677 registers of ``clk_core`` in the top (520.5 ps at SS, 355.0 ps at FF), not of
+the port registers' own mean; the SDC's reference register is the one nearest that
+mean. Its 53 port registers include those on the scan ports' paths, which the ECO
+stage had left out (it found 45). So in L24 the 28 registers behind the gates of
+``port_sample`` and ``port_sym`` came some 52 ps under the mean, while the ECO's own
+window, around the mean of its 45 port registers, held them. The earlier reading in
+this record, that sign-off takes the earliest register on its early arrival, was wrong.
+
+Fifth ECO and the trim (run L24-E5)
+-----------------------------------
+
+The ECO stage now:
+
+* counts the registers on the scan ports' paths among the port registers, and holds
+  them within 25 ps (``LANE_TAP_PORT_WINDOW``) of the mean late arrival of all the top's
+  registers of ``clk_core``;
+* gives a gate above a gated tree whose registers come too early a chain of delay
+  buffers (``LANE_CLOCK_DELAY_BUFFER``, 15 ps each at SS) beside its clock pin, in place
+  of a tap from a later net: a tap's estimate for a gate's single clock pin was 7 to
+  46 ps off, a chain's short wires are read well;
+* moves a register whose launched paths miss setup earlier (``u_filter_sum.sv4``),
+  within its window and what its captured paths allow;
+* taps registers over 44 ps of clock slew at SS (was 52), and leaves out a tap that
+  would move nothing and mend no slew, so that a gate that setup holds back stays free
+  for the second pass;
+* gives a leaf of ``pclk`` whose registers see more than 44 ps of clock slew at SS a
+  clock buffer at their centre (the register file's ``pair_clk`` leaf, 10 loads, 63.2 ps
+  at SS on the routed database).
+
+The trim, a new stage between the ECO and the final report, extracts the ECO's routed
+database in a session of its own and swaps threshold-voltage flavours (L, R, SL) of
+cells, which keeps every footprint, pin and wire, so its timing is that of the
+parasitics it read: cells on data paths under 5 ps of setup at SS become faster, cells
+on paths under 5 ps of hold at FF slower (and a capturing register takes the flavour
+with the best hold), each swap kept only where the other check stays within its
+margin; synchronizer stages and clock cells keep theirs. Where sign-off's port skew
+would come within 5 ps of its limit at SS or FF and the farthest register is early and
+behind one of the ECO's delay chains, the chain's buffers become slower one at a time.
+
+L24-E5 ran the new ECO stage and the trim on L24's routed database (ECO 3,928 s; 29
+taps in the first pass and one for the filter sum's first half in the second, 7 delay
+chains of 13 buffers for the gates of ``port_sample``, ``port_sym``, spine copy 0's
+symbols, loop-delay entry 0 and output-stage delays 1 to 3, one buffer on the register
+file's ``pair_clk`` leaf, 684 and 35 hold buffers; the router cleared its violations
+in eight rounds). Its figure run passed ``placement``, ``size``, ``bench`` (16 of 16),
+``power`` (265.47 mW), ``exceptions`` and ``routing``; ``clocks`` passed every item and
+failed only on the pending row it no longer needed (port skew and clock slew within
+their limits at every corner); setup read +18.3 ps at SS, but hold -6.6 ps at FF from
+``err_sign`` to ``port_err_sign`` (2 endpoints, in the functional and the shift mode)::
+
+    fail hold/func/FF: -0.00664 ns (at least 0), err_sign to port_err_sign$_DFF_P_/D;
+         2 of 5649 endpoints miss
+
+The own checks on L24-E5 read clock insertion 500.5 to 582.0 ps at SS (spread 81.5 ps),
+the Liberty comparison, four-state, scan, gating and floorplan passes, flat hold +2.8 ps
+at FF, and flat setup -0.3 ps at SS on the path from ``u_core_ctrl.command_tile[2]``
+to tile 9's command gate, where the tile's view read its ``coef_sel`` pin at +53.9 ps
+(the top's AND3x1 drives 21 fF of wire to the pin with 274 ps of slew at SS, and the
+tile's hold buffer behind it takes 76 ps at that slew).
+
+The hold miss came from the SDC's reference register: ``at_mean_arrival`` picks the
+register nearest the mean arrival of the clock from the timing at the time the SDC is
+read, and the ECO stage and the trim read the SDC before the parasitics, so their
+ports' delays counted from another register than sign-off's (the trim, with the SDC
+read after the parasitics, reads the same path at -7.0 ps where sign-off reads -6.6 ps).
+No flavour swap could mend it (the trim reached -0.3 ps). Both stages now read the
+parasitics first, and the trim holds paths from the ports to 10 ps of hold and makes
+every cell of a path into a tile faster where the tile's view leaves it under 60 ps.
+
+Sixth ECO (L24-E6)
+------------------
+
+L24-E6 ran the ECO stage with the parasitics read before the constraints (4,498 s; the
+same 29 and 1 taps, 7 delay chains and ``pclk`` buffer as L24-E5, 684 and 35 hold
+buffers). Its repair still left ``port_err_sign``'s hold from ``err_sign`` at -6.6 ps
+at FF: the resizer stopped improving that endpoint after 140 of its 820 iterations,
+although the path keeps 150 ps of setup at SS. The trim (59 s) made 16 swaps: every
+cell of the paths from ``u_core_ctrl.command_tile[2]`` into tiles 8 and 9's
+``coef_sel`` faster, and cells of four hold paths slower, which brought
+``port_err_sign`` to -1.6 ps in its own reading. Sign-off's figure run on the trimmed
+database read hold -0.3 ps at FF there (1 endpoint, in the functional and the shift
+mode), setup +19.7 ps at SS, port skew of ``clk_core`` 24.7, 20.4 and 29.0 ps at SS, TT
+and FF, and clock slew 35.2 ps at TT; every other item of ``slack`` and ``clocks``
+passed.
+
+A hold patch stage was tried on L24-E6's trimmed database (script not kept): two BUFx2
+(R) cells before ``port_err_sign/D`` and one each before ``u_port_err_gate.u_icg/ENA``
+and ``u_core_ctrl.apply_ack/D``, and only their 7 nets routed again beside every other
+wire. The detailed router's first round read 329 violations (275 of M2 spacing, 39 of
+M1) across the die, and its second round was at 318 when the run was stopped, as the
+ECO stage's notes record for incremental routes on this top. A first start of it had
+been ended by the kernel's out-of-memory killer while the own checks of the unpatched
+database and the tile power runs shared the machine. The ECO stage instead puts such
+chains before endpoints that its repair leaves under half its margin, ahead of its full
+reroute (L24-E7).
+
+Seventh ECO (L24-E7), release 1.3's top
+---------------------------------------
+
+L24-E7 ran the ECO stage with the hold chains (4,413 s): the same taps, delay
+chains and ``pclk`` buffer as L24-E6, three BUFx2 (R) before ``port_err_sign/D`` (hold
+-4.8 ps at FF after the repair) and three before ``u_port_err_gate.u_icg/ENA``
+(-1.8 ps), then the full reroute (the router cleared its violations in nine rounds: 8,147, 1,202, 876, 56, 4, 2, 1, 1, 0). The trim (about 60 s) made
+21 swaps and read setup +15.8 ps at SS and hold +3.2 ps at FF (from -3.4 ps), port skew at most 30.3 ps (FF), the top's registers at 500.7 to 587.9 ps at SS and clock slew at most 37.4 ps.
+
+Sign-off of L24-E7
+------------------
+
+The figure run (``signoff run signoff/enc_lane.toml --record --only
+bench,size,routing,slack,power,exceptions,placement,clocks``, 08:12 to 08:15) passed all
+eight checks and wrote its figures to ``runs/signoff.csv``: setup +15.8 ps at SS
+(``u_loop_delay.read_index[0]`` to ``spine_dsym[62]``), hold +3.2 ps at FF
+(``u_core_ctrl.u_apply_sync.u_stage2`` to ``apply_ack``), +15.5 ps at SS and +17.4 ps
+at TT; port skew of ``clk_core`` 25.6, 21.2 and 30.3 ps at SS, TT and FF (limit
+47.05 ps); clock slew 35.3 ps at TT; 265.48 mW at full load; 0 router violations.
+
+The release run (``signoff run signoff/enc_lane.toml -j 8 --release``, 08:15 to 08:54)
+gave SIGNOFF PASS with 30 checks (not applicable: frozen, antenna, rebuilt, faults),
+lock, design, structure, equivalence, crossings, RTL, gate-level simulation, coverage,
+mutants, grid, electrical, corners, SDC and record among them. IR drop at the bumps
+reads 1.32% on VDD and 1.40% on VSS (limit 2.5%); LVS passes; DRC passes, its deck run
+on 286 of the die's 1,428 windows as sign-off draws them.
+``make handoff`` on this build gives HANDOFF PASS (22 files).
+
+Own checks of L24-E7
+--------------------
+
+==============================  ==============================================================
+check                           L24-E7
+==============================  ==============================================================
+four-state reset run            pass at both levels
+scan shift                      tile 8 of 8 chains (472 shifts), top 9 of 9 (29,905 cells,
+                                7,492 shifts)
+gating                          96.7% of flip-flops behind clock gates, SLVT 0.3% of cells
+floorplan rules                 all pass (final database)
+flat timing                     setup +15.8 ps at SS, hold +11.1 ps at SS and +3.2 ps at FF
+clock skew                      pass at SS: insertion 500.7 to 587.9 ps (limit 595), mean
+                                554.4 ps, spread 87.2 ps (limit 100); TT 380.8 to 470.3 ps
+Liberty comparison              pass at SS, TT and FF at both levels
+power workloads                 48 of 48 tile runs in place; idle 4.2% and partial load
+                                16.3% of full load (limits 16% and 30%); no toggle on the
+                                416 multiplier inputs of each of the 8 disabled tiles
+==============================  ==============================================================
+
 Not run or open
 ---------------
 
-* Release 1.3 is not signed off: the items above stand in ``signoff/pending``.
-* The ECO stage's taps are chosen from arrivals read with the taps' nets still without
-  wires. In L24 the second pass read the filter sum's first half at 597 ps, and sign-off
-  read 604.5 ps; in the first ECO ``u_filter_sum.sv4``'s tap was estimated at 504.7 ps
-  (target 555.2 ps) and came at 515.2 ps.
-* Next, in the ECO stage: a register whose launched paths miss setup moves earlier
-  (``u_filter_sum.sv4``, whose own capture paths keep 438 ps), which then lets the first
-  half's gate move; port registers held in a narrower window, since sign-off reads the
-  earliest on its early arrival; taps for the loop-delay line's counters, whose leaf
-  stands 50 um from its registers.
-* A fourth ECO (00:13 to 01:27, 4,462 s, its script not committed) tried the first three of those steps on L24's routed database: a register
-  whose launched paths miss setup moves earlier (``u_filter_sum.sv4`` to 518.6 ps),
-  port registers held within 15 ps of their mean, taps for clock slew over 44 ps at SS
-  (32 taps in the first pass; the second pass moved the first half's gate). Its figure
-  run read setup +10.6 ps at SS, but hold -2.8 ps at FF (4 endpoints,
-  ``u_core_ctrl.u_apply_sync.u_stage2`` to ``apply_ack``), port skew 97.1 ps at SS
-  (``port_sample[2]`` at 423.4 ps: the tap that was to bring its gate 14 ps later
-  brought it earlier) and clock slew 60.6 ps at TT on 5 clock pins of the register
-  file. It was not kept; the tap estimate for a gate's single clock pin is the weak
-  point, and a stage that places taps on the extracted routed database would remove it.
+* DRC ran on the windows that sign-off draws (``--seed`` draws others); no other seed
+  was run.
+* The ECO stage's clock taps are still placed from an estimate read while their nets
+  have no wires; the trim judges on the extracted database but only swaps flavours.
+* Hold at FF keeps +3.2 ps on ``apply_ack``, whose path has only two gates and whose
+  cells the trim has made R already.
+

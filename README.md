@@ -7,7 +7,7 @@ each) and the top level `enc_lane`, which broadcasts symbols and errors, sums th
 four filters, subtracts the sum from the received sample and holds the APB
 register file.
 
-![routed top level, run L24](runs/enc_lane/enc_lane_l24_final.png)
+![routed top level, run L24-E7](runs/enc_lane/enc_lane_l24e7_final.png)
 
 This tree is release 1.3. Its RTL holds the SUM_ENABLE register (interface, register
 map) and the mended resets of the register file: one registered reset decides at each
@@ -18,16 +18,12 @@ value over a core reset (design review DR-23 and DR-24). The top is laid out fro
 RTL by the project's flow, on the tile of run T11 rebuilt from its own inputs, and
 `make signoff` builds both levels and runs their sign-off and the own checks.
 
-**Release 1.3 is not signed off.** Its tile gives SIGNOFF PASS in a release run at these
-inputs (28 checks, T11's figures). Its top, run L24, was built from synthesis at the
-inputs of commit `9c10b8d` (record `runs/enc_lane/release_1.3.rst`); sign-off's
-figure run fails `slack` (setup -14.3 ps at SS on one path into the filter sum) and
-`clocks` (port skew of `clk_core` 51.8 ps at SS against 47.05 ps, clock slew 65.9 ps
-at TT on 20 pins), and the own clock check reads insertion up to 604.5 ps at SS
-against 595 ps and a spread of 103.9 ps against 100 ps. The release run, IR drop,
-DRC and LVS and the power workloads were not run on it. `signoff/pending` lists the
-two sign-off items and the clock check. The signed-off release is still 1.2, at commit
-`205b21a`.
+**Release 1.3 is signed off** at commit `7e0e39a` (its figures; later commits add records only). Its tile gives SIGNOFF PASS
+in a release run at these inputs (28 checks, T11's figures). Its top, run L24-E7, is
+L24's routed database (synthesis to routing from this RTL) finished by the ECO stage
+and the trim at the inputs of `7e0e39a` (record `runs/enc_lane/release_1.3.rst`):
+its release run gives SIGNOFF PASS with 30 checks, setup +15.8 ps at SS, hold +3.2 ps at FF, port skew of `clk_core` at most 30.3 ps, IR drop 1.32% / 1.40%, DRC and LVS passing. Every own check passes on it (flat timing, clock skew, Liberty, four-state,
+scan, gating, floorplan, power workloads). `signoff/pending` is empty.
 
 **Release 1.2** is commit `205b21a` (tile T11, top L23; `runs/enc_lane/release_1.2.rst`).
 
@@ -54,7 +50,7 @@ routed tile (runs L21 and T11).
 
 ## Targets
 
-| target | limit | this tree (run L24) | run | release 1.2 (run L23; commit `205b21a`) |
+| target | limit | this tree (run L24-E7) | run | release 1.2 (run L23; commit `205b21a`) |
 |---|---|---|---|---|
 | throughput | at least 1062.5 Msym/s | 1062.7 | bench `workload` | 1062.7 |
 | symbol to output latency | at most 10 cycles | 7 | bench latency assertion | 7 |
@@ -64,42 +60,37 @@ routed tile (runs L21 and T11).
 | tile setup / hold | 0 / 0 | +11.7 ps SS / +7.4 ps FF | L22's tile | +11.7 ps SS / +7.4 ps FF |
 | tile die area | at most 6,195 um2 | 6,194.8 um2 | L22's tile | 6,194.8 um2 |
 | tile IR drop at full load | at most 0.5% | VDD 0.34%, VSS 0.33% (15.83 mW) | L22's tile | VDD 0.34%, VSS 0.33% (15.83 mW) |
-| top sign-off | SIGNOFF PASS | **FAIL**: `slack` and `clocks` (figure run); release run not run | L24 | PASS (30 checks, release run) |
-| top setup / hold (tile views) | 0 / 0 | **-14.3 ps SS** / +1.3 ps FF | L24 | +7.8 ps SS / +8.8 ps FF |
-| flat timing of both levels | 0 / 0 | **setup -14.3 ps SS**, hold +1.3 ps FF | L24 | setup +7.8 ps SS, hold +2.4 ps FF |
-| top die area | at most 138,609 um2 | 138,608.1 um2 (floorplan) | L24 | 138,608.1 um2 (floorplan) |
-| top IR drop at the bumps, full load | at most 2.5% | not run (release run only) | L24 | VDD 1.32%, VSS 1.40% |
-| clock insertion, every flop of both levels | at most 595 ps at SS | **500.7 to 604.5 ps** | L24 | 489.4 to 576.9 ps |
-| clock skew across both levels | at most 100 ps | **103.9 ps** | L24 | 87.5 ps |
-| port skew, registers on port paths | within 5% of the period of their mean | **51.8 / 54.8 / 58.6 ps at SS / TT / FF** (limit 47.05 ps) | L24 | pass at SS, TT and FF |
-| slew | 320 ps, clock pins 60 ps at TT | **clock pins 65.9 ps at TT** (20 of 1,829); data pins not run | L24 | pass at every corner |
-| channels between tiles | at most 12 um | 10.152 um (floorplan) | L24 | 10.152 um (floorplan) |
-| flip-flops behind clock gates | at least 92% | 96.7% | L24 | 96.7% |
-| SLVT share of cells | at most 28% | 0.3% | L24 | 0.3% |
-| idle / partial-load power | at most 16% / 30% of full load | not run | L24 | 4.1% / 16.3% |
-| no toggle on a disabled tile's multiplier inputs | none | not run | L24 | 0 on 8 x 416 inputs |
-| scan shift through every chain | all chains | tile 8 of 8, top 9 of 9 (29,905 cells, 7,492 shifts) | L24 | tile 8 of 8, top 9 of 9 (29,905 cells, 7,492 shifts) |
+| top sign-off | SIGNOFF PASS | PASS (30 checks, release run) | L24-E7 | PASS (30 checks, release run) |
+| top setup / hold (tile views) | 0 / 0 | +15.8 ps SS / +3.2 ps FF | L24-E7 | +7.8 ps SS / +8.8 ps FF |
+| flat timing of both levels | 0 / 0 | setup +15.8 ps SS, hold +3.2 ps FF | L24-E7 | setup +7.8 ps SS, hold +2.4 ps FF |
+| top die area | at most 138,609 um2 | 138,608.1 um2 (floorplan) | L24-E7 | 138,608.1 um2 (floorplan) |
+| top IR drop at the bumps, full load | at most 2.5% | VDD 1.32%, VSS 1.40% | L24-E7 | VDD 1.32%, VSS 1.40% |
+| clock insertion, every flop of both levels | at most 595 ps at SS | 500.7 to 587.9 ps | L24-E7 | 489.4 to 576.9 ps |
+| clock skew across both levels | at most 100 ps | 87.2 ps | L24-E7 | 87.5 ps |
+| port skew, registers on port paths | within 5% of the period of the clock's mean arrival | 25.6 / 21.2 / 30.3 ps at SS / TT / FF (limit 47.05 ps) | L24-E7 | pass at SS, TT and FF |
+| slew | 320 ps, clock pins 60 ps at TT | clock pins 35.3 ps at TT; data pins pass at every corner (release run) | L24-E7 | pass at every corner |
+| channels between tiles | at most 12 um | 10.152 um (floorplan) | L24-E7 | 10.152 um (floorplan) |
+| flip-flops behind clock gates | at least 92% | 96.7% | L24-E7 | 96.7% |
+| SLVT share of cells | at most 28% | 0.3% | L24-E7 | 0.3% |
+| idle / partial-load power | at most 16% / 30% of full load | 4.2% / 16.3% | L24-E7 | 4.1% / 16.3% |
+| no toggle on a disabled tile's multiplier inputs | none | 0 on 8 x 416 inputs | L24-E7 | 0 on 8 x 416 inputs |
+| scan shift through every chain | all chains | tile 8 of 8, top 9 of 9 (29,905 cells, 7,492 shifts) | L24-E7 | tile 8 of 8, top 9 of 9 (29,905 cells, 7,492 shifts) |
 | four-state reset run | no unknown output | pass at both levels | `make fourstate` | pass at both levels |
-| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF (both levels) | L24 | pass at SS, TT and FF (both levels) |
+| Liberty views against the blocks | no arc kinder than 2 ps | pass at SS, TT and FF (both levels) | L24-E7 | pass at SS, TT and FF (both levels) |
 | coverage | 90% lines and branches | 100% / 100% | `make coverage` | 100% / 100% |
 | mutants | 26 of 30, 14 of 20 control | lane 30/30, 20/20 | `make mutants` | lane 30/30, 20/20 |
 
 ## What is open
 
-- Sign-off's DRC deck ran on 286 of the die's 1,428 windows in L23's release run, as it
-  draws them; no other seed was run.
-- Release 1.3's top (run L24) is not signed off: setup -14.3 ps at SS from
-  `u_filter_sum.sv4` to `u_filter_sum.half_sum[24]`; port skew of `clk_core` 51.8,
-  54.8 and 58.6 ps at SS, TT and FF (limit 47.05 ps), `port_sample[2]` earliest; clock
-  slew 65.9 ps at TT on 20 clock pins of the loop-delay line's counters; clock
-  insertion 604.5 ps at SS (limit 595 ps; the filter sum's first half behind its clock
-  gate) and spread 103.9 ps (limit 100 ps). Its release run, IR drop, DRC, LVS,
-  power workloads and hand-off were not run. The next ECO steps are in its record.
+- Sign-off's DRC deck ran on 286 of the die's 1,428 windows in L24-E7's release run, as
+  it draws them; no other seed was run.
+- Margins of release 1.3's top (L24-E7): setup +15.8 ps at SS, hold +3.2 ps at FF on
+  `apply_ack`, whose two gates the trim has made R already.
 - Margins of release 1.2's top (L23): setup +7.8 ps at SS and flat hold +2.4 ps at FF
   (sign-off on the tile views +8.8 ps).
 - The ECO stage's clock taps are placed from an estimate read while their nets have no
-  wires: on L24 the second pass read the filter sum's first half at 597 ps and sign-off
-  at 604.5 ps, and in its first ECO a tap estimated at 504.7 ps came at 515.2 ps.
+  wires; the trim and the hold patch that follow it judge on the extracted routed
+  database, but only flavour swaps and delay buffers before endpoints are made there.
 - Releases 1.0 and 1.1 carry the two reset faults (DR-23, DR-24), and release 1.2 the
   PREADY fault of DR-23; they stay as they were signed off.
 

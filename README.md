@@ -89,8 +89,8 @@ routed tile (runs L21 and T11).
 - Margins of release 1.2's top (L23): setup +7.8 ps at SS and flat hold +2.4 ps at FF
   (sign-off on the tile views +8.8 ps).
 - The ECO stage's clock taps are placed from an estimate read while their nets have no
-  wires; the trim and the hold patch that follow it judge on the extracted routed
-  database, but only flavour swaps and delay buffers before endpoints are made there.
+  wires, and so are its hold chains; the trim that follows judges on the extracted
+  routed database but only swaps threshold-voltage flavours.
 - Releases 1.0 and 1.1 carry the two reset faults (DR-23, DR-24), and release 1.2 the
   PREADY fault of DR-23; they stay as they were signed off.
 

@@ -166,14 +166,31 @@ def wait_time(time_ps):
     yield ("wait", lambda m, run: pclk_edge_time(m - 1) >= time_ps)
 
 
+CONFIG_REGISTERS = dict(enable=REG_TILE_ENABLE, first=REG_TILE_FIRST, pair=REG_TILE_PAIR, step=REG_STEP,
+                        delay=REG_LOOP_DELAY, freeze=REG_FREEZE, sum_enable=REG_SUM_ENABLE)
+
+
 def configure(settings, apply=True):
-    names = dict(enable=REG_TILE_ENABLE, first=REG_TILE_FIRST, pair=REG_TILE_PAIR, step=REG_STEP,
-                 delay=REG_LOOP_DELAY, freeze=REG_FREEZE, sum_enable=REG_SUM_ENABLE)
     for name, value in settings.items():
-        yield from write(names[name], value, 0)
+        yield from write(CONFIG_REGISTERS[name], value, 0)
     if apply:
         yield from write(REG_APPLY, 1, 0)
         yield from poll(REG_APPLY, 1, 0)
+
+
+# two values for each configuration register, which set each of its bits once to 1 and once to 0
+READ_BACK_PATTERNS = (("enable", 0xAAAA), ("enable", 0x5555), ("first", 0xAAAA), ("first", 0x5555),
+                      ("pair", 0xAAAAAAAA), ("pair", 0x55555555), ("step", 10), ("step", 5),
+                      ("delay", 0x2A), ("delay", 0x15), ("freeze", 1), ("freeze", 0),
+                      ("sum_enable", 0xAAAA), ("sum_enable", 0x5555))
+
+
+def configure_read_back(settings):
+    # the configuration registers keep their written value after the apply: each
+    # register written is read back once the apply is done
+    yield from configure(settings)
+    for name, value in settings.items():
+        yield from expect(CONFIG_REGISTERS[name], value)
 
 
 def coef_command(tile, tap, value=None, wait_done=True):
@@ -862,23 +879,29 @@ class Config(Scenario):
         yield from configure(dict(DEFAULT_MAP, step=3, delay=10, freeze=0))
         self.go = True
         yield from idle(20)
-        yield from configure(dict(step=5))
+        yield from configure_read_back(dict(step=5))
         yield from idle(10)
-        yield from configure(dict(enable=RESET_ENABLE & ~(1 << 3)))
+        yield from configure_read_back(dict(enable=RESET_ENABLE & ~(1 << 3)))
         yield from idle(20)
-        yield from configure(dict(enable=RESET_ENABLE))
+        yield from configure_read_back(dict(enable=RESET_ENABLE))
         yield from idle(20)
-        yield from configure(dict(delay=40))
+        yield from configure_read_back(dict(delay=40))
         yield from idle(10)
-        yield from configure(dict(delay=0, step=1))
+        yield from configure_read_back(dict(delay=0, step=1))
         yield from idle(10)
-        yield from configure(dict(delay=63))
+        yield from configure_read_back(dict(delay=63))
         yield from idle(10)
-        yield from configure(dict(freeze=1, enable=RESET_ENABLE & ~(1 << 11)))
+        yield from configure_read_back(dict(freeze=1, enable=RESET_ENABLE & ~(1 << 11)))
         yield from idle(10)
-        yield from configure(dict(freeze=0, enable=RESET_ENABLE, pair=0xFFAA5500, delay=10))
+        yield from configure_read_back(dict(freeze=0, enable=RESET_ENABLE, pair=0xFFAA5500, delay=10))
         yield from idle(10)
-        yield from configure(dict(first=0x2491, pair=RESET_PAIR, step=6))
+        yield from configure_read_back(dict(first=0x2491, pair=RESET_PAIR, step=6))
+        yield from idle(10)
+        # every bit of every configuration register read back as 1 and as 0; with no
+        # apply the core keeps the last applied image
+        for name, value in READ_BACK_PATTERNS:
+            yield from write(CONFIG_REGISTERS[name], value, 0)
+            yield from expect(CONFIG_REGISTERS[name], value)
 
 
 class RandomMap(Scenario):

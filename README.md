@@ -18,7 +18,7 @@ value over a core reset (design review DR-23 and DR-24). The top is laid out fro
 RTL by the project's flow, on the tile of run T11 rebuilt from its own inputs, and
 `make signoff` builds both levels and runs their sign-off and the own checks.
 
-**Release 1.3 is signed off** at commit `7e0e39a` (its figures; later commits add records only). Its tile gives SIGNOFF PASS
+**Release 1.3 is signed off** at commit `7e0e39a` (its figures). Later commits add records and, after that sign-off, read-backs of the configuration registers to the top bench's `config` case (generator and vectors only; RTL, constraints and flow unchanged). Its tile gives SIGNOFF PASS
 in a release run at these inputs (28 checks, T11's figures). Its top, run L24-E7, is
 L24's routed database (synthesis to routing from this RTL) finished by the ECO stage
 and the trim at the inputs of `7e0e39a` (record `runs/enc_lane/release_1.3.rst`):
@@ -82,6 +82,11 @@ routed tile (runs L21 and T11).
 
 ## What is open
 
+- The `config` case's register read-backs came after release 1.3's sign-off. With them
+  the top bench passes (16 of 16 runs) and three copies of the register file with one
+  read field narrowed each fail it; gate-level simulation of the new case on the
+  synthesized and final netlists, and the release run, have not been run on it, since
+  the databases of L24-E7 were not rebuilt on this machine.
 - Sign-off's DRC deck ran on 286 of the die's 1,428 windows in L24-E7's release run, as
   it draws them; no other seed was run.
 - Margins of release 1.3's top (L24-E7): setup +15.8 ps at SS, hold +3.2 ps at FF on

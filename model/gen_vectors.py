@@ -863,6 +863,7 @@ class Coef(Scenario):
 
 class Config(Scenario):
     rows = 3000
+    read_back_patterns = True
 
     def __init__(self, seed):
         super().__init__(seed)
@@ -896,10 +897,14 @@ class Config(Scenario):
         yield from configure_read_back(dict(freeze=0, enable=RESET_ENABLE, pair=0xFFAA5500, delay=10))
         yield from idle(10)
         yield from configure_read_back(dict(first=0x2491, pair=RESET_PAIR, step=6))
+        if not self.read_back_patterns:
+            return
         yield from idle(10)
         # every bit of every configuration register read back as 1 and as 0; with no
-        # apply the core keeps the last applied image
+        # apply the core keeps the last applied image (release 1.0 has no SUM_ENABLE)
         for name, value in READ_BACK_PATTERNS:
+            if name == "sum_enable" and self.release < (1, 1):
+                continue
             yield from write(CONFIG_REGISTERS[name], value, 0)
             yield from expect(CONFIG_REGISTERS[name], value)
 

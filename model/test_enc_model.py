@@ -352,8 +352,10 @@ def test_left_out_filter_runs_away_while_adapting():
 
 
 def test_lane_that_never_writes_sum_enable_matches_release_1_0():
+    # config without its final read-back of every bit, which writes SUM_ENABLE
     class Short(gen_vectors.Config):
-        rows = 2200
+        rows = 2600
+        read_back_patterns = False
     first = Short(111)
     first.release = (1, 0)
     second = Short(111)

@@ -84,9 +84,11 @@ routed tile (runs L21 and T11).
 
 - The `config` case's register read-backs came after release 1.3's sign-off. With them
   the top bench passes (16 of 16 runs) and three copies of the register file with one
-  read field narrowed each fail it; gate-level simulation of the new case on the
-  synthesized and final netlists, and the release run, have not been run on it, since
-  the databases of L24-E7 were not rebuilt on this machine.
+  read field narrowed each fail it. Gate-level simulation of the new case on the
+  synthesized and final netlists, and the release run, have not been run on it: the
+  tile's views and L24-E7's databases were not rebuilt on this machine, and sign-off's
+  gate-level simulation, started on the synthesized netlist alone, ended with an error
+  for the missing tile view and final database.
 - Sign-off's DRC deck ran on 286 of the die's 1,428 windows in L24-E7's release run, as
   it draws them; no other seed was run.
 - Margins of release 1.3's top (L24-E7): setup +15.8 ps at SS, hold +3.2 ps at FF on
